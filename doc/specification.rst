@@ -1,0 +1,607 @@
+Specification of sopron-rsmp
+============================
+
+sopron-rsmp is one slice of the frequency-domain resampler in a 100G coherent
+receiver DSP. It takes complex samples of 28 GBd DP-QPSK at 1.5 samples per
+symbol, resamples them by overlap-save in the frequency domain, applies a
+fractional timing phase as a linear phase across bins, and hands the equalizer
+eight samples per clk_qtr cycle. The equalizer behind it takes eight samples at
+once, and the blind feedforward clock recovery behind it works at two samples
+per symbol (Fully-blind Neural Network Based Equalization for Severe Nonlinear
+Distortions in 112 Gbit/s Passive Optical Networks, sections "Blind Adaptive NN-based
+Equalizers" and "Experimental Setup and Results"). That sets the output format
+and the timing-phase return.
+
+The block is one flat ASAP7 design of about 50,000 instances and eight SRAM
+macros, closed at 1.0 GHz on clk_core. The chip instantiates 80 copies, 40 for
+each polarization. Ports, registers and their behaviour at the boundary are
+given in the interface specification (``doc/interface.rst``); this document
+gives the function, the arithmetic, the schedule, the clocking and the floorplan.
+
+Block parameters and rates
+--------------------------
+
+The block size N is the package constant ``BLOCK_POINTS`` (36 or 48). Every
+block carries N samples, of which the first 12 are the overlap with the line's
+preceding block, so each block brings N-12 new samples. The distributor sends
+every block whole, overlap included, so that a slice needs no history of its
+own and can take any block of the line.
+
+The inverse size is K = r·N for the ratio r. The interpolation kernel wraps at
+both ends of a block, so 6r outputs are discarded at each end. The kept outputs
+of a block are those with index m in [6K/N, K-6K/N), which covers the block's
+input positions 6 to N-7.
+
+Both engines move two points per cycle, so the slot is T = max(N, K)/2 clk_core
+cycles and a block's N samples arrive in N/2 cycles.
+
+.. list-table:: Rates at N = 48
+   :header-rows: 1
+
+   * - ratio r
+     - K
+     - slot T (cycles)
+     - new samples in per cycle
+     - kept samples per block
+     - samples out per cycle
+   * - 2/3
+     - 32
+     - 24
+     - 1.5
+     - 24
+     - 1.0
+   * - 1
+     - 48
+     - 24
+     - 1.5
+     - 36
+     - 1.5
+   * - 4/3
+     - 64
+     - 32
+     - 1.125
+     - 48
+     - 1.5
+
+At N = 36, K is 24, 36 or 48, the slot is 18 cycles at ratios 2/3 and 1 and 24
+cycles at 4/3, and the throughput scales by (N-12)/N. Ratio 4/3 is the operating
+point of the receiver (1.5 to 2 samples per symbol) and is the sustained
+workload.
+
+Data flow
+---------
+
+Samples move west to east through a non-stalling pipeline that starts one block
+per slot. The only back-pressure is ``smp_ready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - clock
+     - memories
+   * - ``rsmp_framer``
+     - input handshake and window, slot sequencer, block store, block descriptor
+     - root (ungated)
+     - 2 x 32x46
+   * - ``rsmp_fft``
+     - forward N-point FFT, two lanes
+     - clk_core
+     -
+   * - ``rsmp_bin_mapper``
+     - bin store, inverse-order reads, drop, zero-stuff and mask
+     - clk_core
+     - 4 x 64x28
+   * - ``rsmp_ramp``
+     - timing phase and carry, phase accumulators, sine and cosine, two complex
+       multipliers
+     - clk_core
+     -
+   * - ``rsmp_ifft``
+     - inverse K-point FFT, K per block, two lanes
+     - clk_core
+     -
+   * - ``rsmp_out_reorder``
+     - rounding to 10 bits, digit-reversed to natural order, kept window
+     - clk_core
+     - 2 x 32x46
+   * - ``rsmp_gearbox``
+     - packs kept samples eight to a word
+     - clk_core to clk_qtr
+     -
+   * - ``rsmp_phase_return``
+     - captures and sums ``tph_*`` and hands the sum to the ramp
+     - clk_qtr to clk_core
+     -
+   * - ``rsmp_regs``
+     - AXI4-Lite slave, staged and applied registers, status
+     - clk_half to root
+     -
+   * - ``rsmp_clocks``
+     - scan clock mux, divider counter, three root gates, reset synchronizers
+     - all
+     -
+
+SRAMs, clock gates, clock muxes and reset synchronizers sit behind the wrappers
+``rsmp_sram_32x46`` (fakeram_32x46), ``rsmp_sram_64x28`` (fakeram7_64x28),
+``rsmp_clock_gate``, ``rsmp_clock_mux`` and ``rsmp_reset_sync``. The engines
+are built from the stage modules ``rsmp_sdf_radix2`` and ``rsmp_sdf_radix3`` and
+the complex multiplier ``rsmp_complex_multiply``. Constants are in ``rsmp_pkg``. The twiddle and
+ramp tables are in ``rsmp_tables_pkg``, which ``model/gen_tables.py``
+generates from the formulas below.
+
+Memories
+~~~~~~~~
+
+Every 32x46 word holds an adjacent pair of samples (2m, 2m+1) as
+{Q1, I1, Q0, I0}, 10 bits each, in bits 39:0. Bits 45:40 are written as zero.
+Every 64x28 word holds one bin as {Q, I}, 14 bits each.
+
+The framer writes a block into one macro of its pair while the forward engine
+reads the previous block from the other. The bin buffers are banked by the sign
+of the bin frequency (positive half, negative half) and ping-ponged by block, so
+the two bins written and the two read in any cycle always fall into different
+macros. On each side of a ping-pong pair the first read is issued in the cycle
+after the last write. At ratio 1 writes and reads then fill all 2T cycles of a
+side, because N/2 + K/2 must not exceed 2T. The output reorder pair is used the
+same way.
+
+Arithmetic
+----------
+
+Every value is a two's complement integer, and a complex value has real part I
+and imaginary part Q of the same width. The operators used below are:
+
+- ``rnd(x, s)`` = (x + 2^(s-1)) >> s, an arithmetic shift that rounds half up.
+  ``rnd(x, 0)`` = x.
+- ``sat(x, w)`` clips x to [-2^(w-1), 2^(w-1)-1].
+- ``round(y)`` for a real number = floor(y + 0.5).
+- A complex product (a + jb)(c + jd) = (ac - bd) + j(ad + bc) is formed exactly
+  and rounded once, component by component.
+- ``j·v`` = -v_Q + j·v_I.
+
+Both rounding and saturation act on each component separately.
+
+Twiddles
+~~~~~~~~
+
+A twiddle of exponent e on length L is W = (round(2048·cos(2πe/L)),
+round(-2048·sin(2πe/L))) for the forward engine and (round(2048·cos(2πe/L)),
+round(+2048·sin(2πe/L))) for the inverse engine, each component clipped to
+[-2047, 2047] (12 bits). Where e mod L is 0 the twiddle is not applied: the
+value passes with only the stage's scaling.
+
+Stages
+~~~~~~
+
+An engine lane of size M computes its transform in place on an array x of M
+points through a list of decimation-in-frequency stages. A stage of radix r
+(2 or 3) and length L works on each group of L consecutive points (offset g, a
+multiple of L). For each j in [0, L/r) it takes a_p = x[g + j + p·L/r] for
+p = 0..r-1, forms the r outputs y_q, multiplies y_q by the twiddle of exponent
+j·q on length L, scales and saturates, and writes the result to
+x[g + j + q·L/r]. After the last stage, position p of the array holds the
+lane's output of index k, where k is p with its mixed-radix digits reversed: if
+p = d1·(M/r1) + d2·(M/(r1·r2)) + ... + dS, then k = d1 + d2·r1 +
+d3·r1·r2 + ...
+
+Radix 2, forward (output 14 bits):
+
+- y0 = sat(rnd(a0 + a1, 1), 14)
+- y1 = sat(rnd(a0 - a1, 1), 14) without a twiddle, else
+  sat(rnd((a0 - a1)·W, 12), 14)
+
+Radix 2, inverse (output 16 bits):
+
+- y0 = sat(a0 + a1, 16)
+- y1 = sat(a0 - a1, 16) without a twiddle, else sat(rnd((a0 - a1)·W, 11), 16)
+
+Radix 3 first forms, exactly, s = a1 + a2, d = a1 - a2, t = 2·a0 - s,
+v = rnd(d·3547, 11) (component by component; 3547 = round(2048·sqrt(3))) and
+the doubled outputs:
+
+- forward: z0 = 2·(a0 + s), z1 = t - j·v, z2 = t + j·v
+- inverse: z0 = 2·(a0 + s), z1 = t + j·v, z2 = t - j·v
+
+Radix 3, forward (output 14 bits): y_q = sat(rnd(z_q, 3), 14) without a twiddle,
+else sat(rnd(z_q·W, 14), 14). Radix 3, inverse (output 16 bits):
+y_q = sat(rnd(z_q, 1), 16) without a twiddle, else sat(rnd(z_q·W, 12), 16).
+
+A forward radix-2 stage therefore scales by 1/2 and a forward radix-3 stage by
+1/4; inverse stages have a gain of one.
+
+Stage lists
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - lane
+     - stages (radix, length), first to last
+   * - 48
+     - forward, M = 24
+     - (3, 24) (2, 8) (2, 4) (2, 2)
+   * - 48
+     - inverse, M = 32
+     - (2, 32) (2, 16) (2, 8) (2, 4) (2, 2)
+   * - 48
+     - inverse, M = 24
+     - (3, 24) (2, 8) (2, 4) (2, 2)
+   * - 48
+     - inverse, M = 16
+     - (2, 16) (2, 8) (2, 4) (2, 2)
+   * - 36
+     - forward, M = 18
+     - (3, 18) (2, 6) (3, 3)
+   * - 36
+     - inverse, M = 24
+     - (2, 24) (2, 12) (2, 6) (3, 3)
+   * - 36
+     - inverse, M = 18
+     - (3, 18) (2, 6) (3, 3)
+   * - 36
+     - inverse, M = 12
+     - (2, 12) (2, 6) (3, 3)
+
+Every stage has a fixed length, so one inverse chain serves every K of a
+``BLOCK_POINTS`` value: (2, 32) (3, 24) (2, 16) (2, 8) (2, 4) (2, 2) at N = 48
+and (2, 24) (3, 18) (2, 12) (2, 6) (3, 3) at N = 36, where a block bypasses the
+stages that its list leaves out.
+
+Forward engine
+~~~~~~~~~~~~~~
+
+Lane 0 takes the block's even samples and lane 1 its odd samples, each as
+sat(8·x, 14) (that is, the 10-bit sample shifted left by three), and each runs
+the forward stage list of size N/2. The lanes give E[k] and O[k] for the same k
+in the same cycle. A final radix-2 butterfly combines them:
+
+- P = O[k] for k = 0, else P = rnd(O[k]·W, 11) with the forward twiddle of
+  exponent k on length N (P is kept at 16 bits, not saturated)
+- X[k] = sat(rnd(E[k] + P, 1), 14), X[k + N/2] = sat(rnd(E[k] - P, 1), 14)
+
+The forward engine scales by 8/64 overall, so X = DFT_N(x)/8 at both values of
+N.
+
+Bin mapping
+~~~~~~~~~~~
+
+The inverse engine takes the pair (q, q + K/2) for q = 0..K/2-1 in natural
+order. Lane 0 carries bin q, of frequency q, and lane 1 carries bin q + K/2, of
+frequency f = q - K/2. A bin of frequency f is:
+
+- zero if |f| >= N/2 (zero-stuffed without a read);
+- zero if bit (f mod K) of the block's bin mask is clear;
+- otherwise X[f mod N], read from the positive bank (f >= 0, address f) or the
+  negative bank (f < 0, address f + N/2).
+
+Ramp
+~~~~
+
+Bin q of lane l is rotated by exp(-j·2π·f·tau/K), where f is its frequency and
+tau is the block's timing phase in output samples. The phase is a 24-bit
+fraction of a turn. Lane 0 starts a block at 0 and lane 1 at tau_code·2^7 (mod
+2^24), where tau_code is the 16-bit code of tau (LSB 2^-16 sample). Both lanes
+add step = -rnd(tau_code·R_K, 12) every bin, where R_K = round(2^20/K)
+(16384, 21845, 32768, 29127 and 43691 for K = 64, 48, 32, 36 and 24).
+
+The table index is rnd(phase, 14) mod 1024, and the rotation is
+c + j·s with c = round(A·cos(2π·index/1024)) and s = round(A·sin(2π·index/1024)),
+12 bits each. The rotated bin is sat(rnd(bin·(c + j·s), 11), 14). The ramp
+amplitude A is round(2048·32/N), 1365 at N = 48 and 1820 at N = 36. It folds the
+resampler's gain into the ramp, so that the inverse engine needs no multiplier
+for it.
+
+Inverse engine
+~~~~~~~~~~~~~~
+
+A radix-2 decimation-in-frequency first stage splits the block. With a = bin q
+and b = bin q + K/2 after the ramp, lane 0 takes sat(a + b, 16) and lane 1 takes
+sat(a - b, 16) for q = 0, else sat(rnd((a - b)·W, 11), 16) with the inverse
+twiddle of exponent q on length K. Each lane runs the inverse stage list of size
+K/2. Lane 0 gives the even outputs and lane 1 the odd outputs, so each cycle
+emits the adjacent pair (2j, 2j+1), with j in digit-reversed order.
+
+Output
+~~~~~~
+
+An output sample is sat(rnd(y, 2), 10) of the inverse engine's 16-bit output y,
+for I and Q. With the forward scale of 1/8, the ramp gain of 32/N and the final
+shift by 2, the fixed-point chain has the gain of an ideal resampler,
+y[m] = (1/N)·sum over f of X(f)·exp(j·2π·f·(m - tau)/K).
+
+Accuracy
+~~~~~~~~
+
+The model (``model/``) measures the fixed-point chain against a double-precision
+continuous-stream resampler (sinc-kernel interpolation of the whole stream at
+the same delay), per output position in the block, for every ratio and for tau
+of -0.5, 0 and +0.49. The figures and the run that produced them are in
+``doc/accuracy.rst``.
+
+Timing phase and configuration
+------------------------------
+
+tau is a 16-bit two's complement fraction of one output sample,
+tau_code in [-32768, 32767]. It belongs to the ramp: at each block boundary of
+the ramp (the cycle in which it takes a block's first bin), with the block's
+slope and stride and the summed returns R handed to it by
+``rsmp_phase_return``:
+
+- wide = tau_code(previous block) + stride·slope + R
+- tau_code(block) = wide mod 2^16, read as signed
+- d = slope + R, the phase step from the line's preceding block
+- carry = -((tau_code(block) - d + 2^15) >> 16), an arithmetic shift, clipped
+  to [-3, 3]
+
+R is kept at 24 bits and saturates there. A carry outside [-3, 3] is clipped
+and sets the sticky status bit ``phase_clipped``. tau_code is 0 for the first
+block after ``rst_n``.
+
+The carry is the change of the line's whole-sample delay since its preceding
+block. It travels with the block and moves the start of that block's kept
+window, which becomes [6K/N - carry, K - 6K/N), so that 47 or 49 samples are
+kept at ratio 4/3 for a carry of -1 or +1. The output time base then has no
+slip or repeat. The margin at each end (6K/N samples, 4 at ratio 2/3) absorbs a
+carry of up to 3, so a block may move tau by at most 3.5 samples in total
+(slope and returns together); the clock recovery asks for far less (20 ppm is
+63 LSB a block at 4/3).
+
+For one slice on a line, stride is 1 and d is the whole phase step of the block,
+so the carry is exact. Where S slices share a line in turns, stride is S and
+slope is the line's per-block step, so tau advances by the S steps that the
+other slices took, and the carry is taken against the line's preceding block.
+Returns are then counted in the step from the preceding block.
+
+Configuration is written into staged registers over AXI4-Lite and made active
+by the self-clearing apply bit. The framer takes the staged set into the applied
+set when a block's input window opens and apply is pending, so every block uses
+exactly one whole configuration. The set travels with the block as its
+descriptor (ratio, bin mask, slope, stride). If the ratio changes, the window
+does not open until the pipeline has drained, so no engine holds blocks of two
+sizes. A reset of ``s_axi_aresetn`` alone clears the staged registers and the
+apply bit and leaves the applied set.
+
+Block schedule and latency
+--------------------------
+
+The divider counter counts root cycles 0, 1, 2, 3. The edge at which it goes
+from 3 to 0 is the terminal count, and clk_half and clk_qtr rise at it. The
+slot sequencer runs on the root beside the counter and never stops after
+reset. Slot starts S follow every T cycles, and the first one after
+reset or after a ratio change is at a terminal count. With T a multiple of four
+every slot starts at a terminal count. At N = 36 and T = 18 every other slot
+starts two cycles after one; that block's output still reaches the gearbox at a
+fixed distance from its acceptance, because the output reorder reads the kept
+words of a block whose slot starts mid-clk_qtr two cycles later.
+
+The input window of a slot covers the N/2 cycles S-N/2 to S-1. A block's words
+arrive there back to back, two samples a cycle. With T = N/2 the windows follow
+each other without a gap, so ``smp_ready`` can stay high through a stream.
+
+Every unit has a fixed delay from the slot start, so latency is the same for
+every block of a given ratio, N and carry. The offsets below are the design's
+bounds at N = 48, ratio 4/3 (K = 64, T = 32):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - block position 6 accepted at window cycle 3, before the slot start
+     - 21
+   * - slot start to the first forward input (framer read and register)
+     - 2
+   * - forward engine, first input to last output (23 + 23 + 14 of pipeline)
+     - 60
+   * - bin buffer, last write to first read data
+     - 2
+   * - ramp: accumulator, table, multiplier
+     - 5
+   * - inverse engine, first input to last output (31 + 31 + 14 of pipeline)
+     - 76
+   * - output reorder, last write to first read data
+     - 2
+   * - gearbox packing and clk_qtr alignment
+     - 6
+   * - total for the first kept sample (limit 200)
+     - 174
+
+Latency is counted for every kept output sample m of a block, from the clk_core
+edge that accepted input position floor(m·N/K) of that block to the clk_qtr edge
+at which the word holding the sample is presented with ``eq_valid``. The
+samples accepted earliest in a block wait longest. Each engine may spend 14
+pipeline registers on arithmetic.
+
+At ratio 1 a block keeps 36 samples (4.5 words), so up to seven samples wait
+in the gearbox across an empty slot. They are never padded or dropped, and the
+latency limit holds while blocks arrive in every slot.
+
+Returns are handed to the ramp at fixed points of the schedule. For every slot
+that carries a block, the sum of the returns sampled at clk_qtr edges up to and
+including the last clk_qtr edge at or before S+H, and not yet handed on, goes to
+that block. H is 60 at N = 48 and 48 at N = 36. The ramp takes the block's first
+bin no earlier than S+H+2. Returns keep being summed while the slice is idle,
+and go to the next block.
+
+Unit interfaces
+---------------
+
+Units pass blocks as streams. A stream has ``valid``, ``first`` (the block's
+first word) and ``last``, an index, data, and the block descriptor, which is
+valid with ``first``. A unit that holds several blocks at once keeps one copy of
+the descriptor for each. Names below are the top's nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - from, to
+     - index
+     - data
+     - descriptor
+   * - ``frame_*``
+     - framer, forward engine
+     - word m, natural order
+     - 40 bits, samples 2m and 2m+1
+     - ratio, mask, slope, stride
+   * - ``bin_*``
+     - forward engine, bin mapper
+     - k, digit-reversed
+     - X[k] and X[k+N/2], 28 bits each
+     - ratio, mask, slope, stride
+   * - ``map_*``
+     - bin mapper, ramp
+     - q, natural order
+     - bins q and q+K/2, 28 bits each
+     - ratio, slope, stride
+   * - ``rot_*``
+     - ramp, inverse engine
+     - q, natural order
+     - rotated bins, 28 bits each
+     - ratio, carry
+   * - ``inv_*``
+     - inverse engine, output reorder
+     - j, digit-reversed
+     - outputs 2j and 2j+1, 32 bits each
+     - ratio, carry
+   * - ``kept_*``
+     - output reorder, gearbox
+     - none
+     - one or two 20-bit samples, with a count
+     - none
+
+Each unit also reports ``busy`` while it holds any part of a block. The framer
+opens a window with a new ratio only when every unit is idle, and asks for the
+clk_core gate while any unit is busy or a block is arriving.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - sinks
+   * - clk_core
+     - port ``clk_core``, through the scan mux (the root) and the clk_core root
+       gate
+     - 1.0 ns
+     - datapath and its macros
+   * - root
+     - the scan mux output, ungated
+     - 1.0 ns
+     - divider, slot sequencer, gate enables, framer and its macros, reset
+       synchronizers of the clk_core domain
+   * - clk_half
+     - clk_half root gate, enabled every second root edge
+     - 2.0 ns
+     - AXI side of ``rsmp_regs``
+   * - clk_qtr
+     - clk_qtr root gate, enabled every fourth root edge
+     - 4.0 ns
+     - output side of the gearbox, ``rsmp_phase_return``
+   * - scan_clk
+     - port ``scan_clk``, through the scan mux
+     - 10 ns, shift mode only
+     - every scan flop
+
+The root cluster sits at the die centre: the scan mux (select ``scan_mode``) and
+three root gates of one ICG cell. The root clocks the 2-bit divider counter,
+the slot sequencer and the gate enables. The clk_core gate is enabled while the
+pipeline is busy, a block is arriving or the clk_core domain is in reset, and
+opens and closes only at the terminal count. The clk_half and clk_qtr gates are
+enabled at every second and every fourth root edge. clk_half and clk_qtr are
+generated clocks on their gates' outputs, rising every 2 and 4 ns and high for
+0.5 ns, and are never idle-gated, so AXI4-Lite and the timing-phase return work
+while the slice is idle. The divider flops drive only enables, so every domain's
+clock passes through exactly one gate of the same cell, and the divided clocks
+match clk_core at every corner.
+
+The divider counter has no reset. It is cleared by ``div_sync``, which is
+honoured only while ``rst_n`` is asserted, so every slice that saw the same
+strobe is in phase.
+
+Fine-grained gates (inserted by synthesis) cover every register bank with an
+enable, each sized to drive its flops without a buffer. Every gate's test enable
+is driven by ``scan_en``, so in shift mode every flop sees scan_clk.
+
+Insertion budget from the ``clk_core`` pin at SS, in ps: pin to root cluster 35
+(the pin sits at mid-height on the west edge, 48 um from the centre), scan mux
+35, root gate 30, tree to the leaf gates 160, leaf gate 45, margin 45, total
+350. The divided clocks have the same chain. Ratio paths (clk_core to clk_half
+or clk_qtr and back) are single register-to-register transfers timed at one
+clk_core period, with no multicycle path. Their registers are placed close
+together, and the trees are balanced at them to 80 ps.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the root, clk_core and clk_qtr domains, and ``s_axi_aresetn``
+resets the clk_half domain. Each domain has its own ``rsmp_reset_sync`` on its
+own ungated clock (the root for the root and clk_core domains). Its first two
+stages assert at once and release after two edges; that output only forces the
+domain's ready outputs low, so that no port accepts a transfer while the logic
+behind it is in reset. Two further stages give the domain's reset, asserted and
+released on the clock, which alone drives synchronous resets, gate enables and
+state. Assertion therefore reaches every register of a domain at the same edge.
+
+Datapath registers have no reset. Control registers take the domain's reset
+synchronously, because no ASAP7 scan flop has an asynchronous reset. A domain
+in reset holds its root and leaf gates open, so the reset reaches every
+register. The minimum lengths, which cover the synchronizer, the wait for a
+terminal count and a clear pipeline, are given in the interface specification.
+In scan mode the synchronizers are bypassed.
+
+Modes
+~~~~~
+
+``func``: one constraint set for all three ratios, ``scan_mode`` = 0,
+``scan_en`` = 0. ``shift``: ``scan_mode`` = 1, ``scan_en`` = 1, every flop on
+scan_clk, eight chains. Sign-off reads ``constraints/func.sdc`` and
+``constraints/shift.sdc``. The flow reads ``constraints/flow.sdc``, which leaves
+``scan_mode`` and ``scan_en`` free, because a gate whose test enable is held at
+1 passes no edge in OpenSTA and shift paths would get no hold repair. Chains are
+stitched by location after placement, with a lockup latch where a chain changes
+clock tree, and none ends on a synchronizer stage.
+
+Floorplan
+---------
+
+The first estimate is 50,000 cells of about 0.14 um2 (flops 0.29 to 0.35 um2
+with scan), 6,900 um2, plus 620 um2 of macros. At 54% starting utilization the
+core is about 13,900 um2, which at 2:3 width to height is about 96 x 144 um. The
+outline is set from the first synthesis.
+
+- Pins: west ``smp_*`` centred on the framer macros with ``clk_core`` at
+  mid-height among them, east ``eq_*`` and ``tph_*`` along the gearbox, south
+  AXI4-Lite, north reset, divider sync and test. One table holds the pin order
+  along each edge (``flow/pin_order.tcl``).
+- Macros (pins on the left edge, M4): the framer pair near the west edge,
+  mirrored so that the pins face east; the bin buffers as a column of four at
+  the die's middle, between the engines; the output pair near the east edge,
+  pins facing west towards the inverse engine. Each keeps a routing and
+  hold-buffer channel in front of its pins.
+- Logic follows in bands west to east: framer, forward engine, mapper and ramp,
+  inverse engine, reorder and gearbox. The clock root cluster is at the die
+  centre.
+- Power grid: M1 and M2 rails, M5 and M6 straps, M8 and M9 straps above the
+  signal layers, whose M9 straps are the block's supply pins. Macros get M5
+  straps across their M4 pins. Signal routing stays on M1 to M7.
+
+Power
+-----
+
+Idle means ``smp_valid`` low with clk_core running. Once the pipeline has
+drained, the clk_core root gate closes at the next terminal count. The scan mux,
+the divider counter, the slot sequencer, the gate enables, the framer's input
+stage and the clk_half and clk_qtr trees up to their leaf gates keep toggling.
+Full load is the ratio 4/3 workload. Idle standard-cell power must stay at most
+15% of full load, and at least 90% of flops sit behind clock gates. LVT is the
+primary threshold (flops and clock buffers); SLVT is used only on the twiddle
+and ramp multipliers and the bin-buffer read paths, at most 35% of instances;
+RVT goes on paths with slack.
