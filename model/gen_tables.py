@@ -47,6 +47,35 @@ def inverse_period(block_points):
     return 192 if block_points == 48 else 144
 
 
+ORDER_FUNCTIONS = """  // radix of the lane stage of a given length
+  function automatic int stage_radix(input int length);
+    if (BLOCK_POINTS == 48)
+      return (length == 24) ? 3 : 2;
+    return (length == 18 || length == 3) ? 3 : 2;
+  endfunction
+
+  // output index held at lane position p after the stages of a lane of the given size
+  function automatic int digit_reverse(input int position, input int points);
+    int length;
+    int rest;
+    int weight;
+    int radix;
+    int index;
+    length = points;
+    rest = position;
+    weight = 1;
+    index = 0;
+    while (length > 1) begin
+      radix = stage_radix(length);
+      length = length / radix;
+      index = index + (rest / length) * weight;
+      rest = rest % length;
+      weight = weight * radix;
+    end
+    return index;
+  endfunction"""
+
+
 def hex12(value):
     return "12'h%03x" % (value & 0xFFF)
 
@@ -137,6 +166,17 @@ def render():
     lines.append("    if (BLOCK_POINTS == 48)")
     lines.append("      return inverse_twiddle_%d(index);" % inverse_period(48))
     lines.append("    return inverse_twiddle_%d(index);" % inverse_period(36))
+    lines.append("  endfunction")
+    lines.append("")
+    lines += ORDER_FUNCTIONS.splitlines()
+    lines.append("")
+    lines.append("  // three-multiplier factors {c + d, d - c, c} of a twiddle {d, c}")
+    lines.append("  function automatic logic [37:0] twiddle_factors(input logic [23:0] twiddle);")
+    lines.append("    logic signed [12:0] real_part;")
+    lines.append("    logic signed [12:0] imag_part;")
+    lines.append("    real_part = 13'(signed'(twiddle[11:0]));")
+    lines.append("    imag_part = 13'(signed'(twiddle[23:12]));")
+    lines.append("    return {real_part + imag_part, imag_part - real_part, twiddle[11:0]};")
     lines.append("  endfunction")
     lines.append("")
     lines.append("  // ramp rotation, A = RAMP_AMPLITUDE")
