@@ -174,7 +174,8 @@ next block boundary of the ramp, as the specification's schedule gives: a return
 sampled at or before the last clk_qtr edge at or before S+H of a block's slot
 goes to that block. Returns are summed while the slice is idle and go to the
 next block. While ``rst_n`` is asserted ``tph_*`` is ignored and the sum is
-cleared.
+cleared. Returns are summed again from the fourth clk_qtr edge after ``rst_n``
+is released; the testbench sends none in the first 24 clk_core cycles.
 
 Registers
 ---------
@@ -297,16 +298,18 @@ Both resets assert asynchronously and are released on each domain's clock.
      - all of the above
      - the divider counter
 
-While ``rst_n`` is asserted, ``smp_ready`` and ``eq_valid`` are low and
-``tph_*`` is ignored. While ``s_axi_aresetn`` is asserted, ``s_axi_awready``,
+While ``rst_n`` is asserted, ``smp_ready`` and ``eq_valid`` are low (both fall
+at once when it is asserted) and ``tph_*`` is ignored. While ``s_axi_aresetn`` is asserted, ``s_axi_awready``,
 ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are
 low. After ``rst_n`` is released, the first window opens within 16 clk_qtr
 edges. After ``s_axi_aresetn`` is released, the slave accepts a request within
 4 clk_qtr edges.
 
 ``div_sync`` clears the divider counter at the next clk_core edge, and is
-honoured only while ``rst_n`` is asserted. The reset sequence pulses it for one
-clk_core cycle at least four clk_core cycles before ``rst_n`` is released. Every
+honoured only while the root domain is in reset, from two clk_core edges after
+``rst_n`` is asserted to two after it is released. The reset sequence pulses it
+for one clk_core cycle at least four clk_core cycles after ``rst_n`` is asserted
+and at least four before it is released. Every
 later strobe must come a multiple of four clk_core cycles after the first, so
 that it leaves the counter in phase; a strobe out of phase would move clk_half
 and clk_qtr against the neighbours and give clk_half one short period while the

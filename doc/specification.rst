@@ -337,8 +337,8 @@ slope and stride and the summed returns R handed to it by
   to [-3, 3]
 
 R is kept at 24 bits and saturates there. A carry outside [-3, 3] is clipped
-and sets the sticky status bit ``phase_clipped``. tau_code is 0 for the first
-block after ``rst_n``.
+and sets the sticky status bit ``phase_clipped``. ``rst_n`` sets tau_code to 0,
+so the first block after it takes tau_code = stride·slope + R like any other.
 
 The carry is the change of the line's whole-sample delay since its preceding
 block. It travels with the block and moves the start of that block's kept
@@ -382,8 +382,8 @@ arrive there back to back, two samples a cycle. With T = N/2 the windows follow
 each other without a gap, so ``smp_ready`` can stay high through a stream.
 
 Every unit has a fixed delay from the slot start, so latency is the same for
-every block of a given ratio, N and carry. The offsets below are the design's
-bounds at N = 48, ratio 4/3 (K = 64, T = 32):
+every block of a given ratio, N and carry. The offsets below are those of the
+design at N = 48, ratio 4/3 (K = 64, T = 32):
 
 .. list-table::
    :header-rows: 1
@@ -394,26 +394,31 @@ bounds at N = 48, ratio 4/3 (K = 64, T = 32):
      - 21
    * - slot start to the first forward input (framer read and register)
      - 2
-   * - forward engine, first input to last output (23 + 23 + 14 of pipeline)
-     - 60
-   * - bin buffer, last write to first read data
+   * - forward engine, first input to last output (23 + 23 + 12 of pipeline)
+     - 58
+   * - bin buffer, last bin to first bin read out
      - 2
-   * - ramp: accumulator, table, multiplier
-     - 5
-   * - inverse engine, first input to last output (31 + 31 + 14 of pipeline)
-     - 76
-   * - output reorder, last write to first read data
-     - 2
-   * - gearbox packing and clk_qtr alignment
-     - 6
-   * - total for the first kept sample (limit 200)
-     - 174
+   * - ramp: tau, step, accumulator, table, multiplier
+     - 9
+   * - inverse engine, first input to last output (31 + 31 + 13 of pipeline)
+     - 75
+   * - output reorder, rounding register and last write to first kept word
+     - 4
+   * - gearbox packing, clk_qtr alignment and capture at the equalizer
+     - 14
+   * - largest per-sample latency, measured by the testbench (limit 200)
+     - 185
+
+The ramp needs nine cycles, because tau, the carry and the per-bin step must be
+formed from the returns and the descriptor before the second bin can be
+accumulated. Each engine may spend 14 pipeline registers on arithmetic. A carry
+of +3 moves the kept window three samples earlier and gives the largest latency
+of any case, 196 cycles in the testbench.
 
 Latency is counted for every kept output sample m of a block, from the clk_core
 edge that accepted input position floor(m·N/K) of that block to the clk_qtr edge
-at which the word holding the sample is presented with ``eq_valid``. The
-samples accepted earliest in a block wait longest. Each engine may spend 14
-pipeline registers on arithmetic.
+at which the equalizer takes the word holding the sample (``eq_valid`` high).
+The samples accepted earliest in a block wait longest.
 
 At ratio 1 a block keeps 36 samples (4.5 words), so up to seven samples wait
 in the gearbox across an empty slot. They are never padded or dropped, and the

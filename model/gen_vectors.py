@@ -192,6 +192,15 @@ def impulse_case(N, rng):
     return assign_samples(settings, model.cut_blocks(stream, N, count))
 
 
+def first_tau(N, rng, count=12):
+    # tau starts from 0 before the first block, so that block already takes its returns and slope
+    stream = line_stream(count, N, rng)
+    settings = [spec(model.RATIO_1, slope=700, stride=2) for _ in range(count)]
+    settings[0].returns = 2500
+    settings[5].returns = -2500
+    return assign_samples(settings, model.cut_blocks(stream, N, count))
+
+
 SCENARIOS = {
     "workload": (48, lambda rng: workload(48, rng)),
     "ratio_1": (48, lambda rng: single_ratio(48, rng, model.RATIO_1)),
@@ -205,6 +214,14 @@ SCENARIOS = {
     "n36_ratio_1": (36, lambda rng: single_ratio(36, rng, model.RATIO_1)),
     "n36_ratio_2_3": (36, lambda rng: single_ratio(36, rng, model.RATIO_2_3)),
     "n36_workload": (36, lambda rng: workload(36, rng, 40)),
+    "first_tau": (48, lambda rng: first_tau(48, rng)),
+    "n36_ratio_change": (36, lambda rng: ratio_change(36, rng)),
+    "n36_mask": (36, lambda rng: mask_case(36, rng)),
+    "n36_carry": (36, lambda rng: carry_case(36, rng)),
+    "n36_returns": (36, lambda rng: returns_case(36, rng)),
+    "n36_idle": (36, lambda rng: idle_case(36, rng)),
+    "n36_impulse": (36, lambda rng: impulse_case(36, rng)),
+    "n36_first_tau": (36, lambda rng: first_tau(36, rng)),
 }
 
 
@@ -238,8 +255,6 @@ def sample_words(block):
 
 def check_line(blocks, N):
     advance = N - model.OVERLAP
-    first = blocks[0]
-    assert first.stride * first.slope + first.returns == 0, "first block must not move tau"
     for previous, block in zip(blocks, blocks[1:]):
         assert block.samples[:model.OVERLAP] == previous.samples[advance:], "blocks must overlap by 12"
     for block in blocks:

@@ -1,0 +1,181 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading the requirements and the
+plan and working concrete cases through them. A second reading added cases
+S1 to S5. Each row gives the failing case, its severity, the fix that is now in
+the specification, and the test or run that covers it. Bench runs are named by
+their plusargs (``+test=NAME``). Rows whose test or run does not exist yet say
+so, and the item is listed in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - R1
+     - Discarding only the first 12r outputs keeps the block tail, where the
+       kernel wraps (N=48, ratio 4/3, tau 0: output 63 takes x[0] with weight
+       0.31).
+     - serious
+     - 6r outputs are discarded at each end; kept outputs cover block
+       positions 6 to N-7.
+     - ``model/accuracy.py`` (error by output position against a
+       continuous-stream double-precision resampler, every ratio, tau -0.5, 0
+       and +0.49, impulse), ``doc/accuracy.rst``; every bench run compares bit
+       for bit with the model.
+   * - R2
+     - A 16-bit tau that wraps while the block still keeps 48 samples drops or
+       repeats a sample.
+     - serious
+     - The carry travels with the block and moves its kept window (47 or 49
+       kept); the gearbox packs single samples.
+     - ``+test=carry``: slope 63 over 1,100 blocks and alternating returns of
+       plus and minus 32 LSB near +0.5, bit-exact against the model.
+   * - R3
+     - Settings captured at every block start can be torn, and an
+       ``s_axi_aresetn`` pulse alone makes the next block take reset values.
+     - serious
+     - Staged registers with a self-clearing apply bit, taken at window
+       opening; ``s_axi_aresetn`` leaves the applied set.
+     - ``+test=apply_mask`` (mask halves and apply at every clk_half offset of
+       a slot); ``+test=resets`` (minimum-length ``s_axi_aresetn``
+       mid-traffic, output equal to an undisturbed run).
+   * - R4
+     - tau taken at the framer's slot start reaches the ramp three block
+       boundaries late.
+     - moderate
+     - tau advances at the ramp's block boundary; returns are handed on at
+       S+H.
+     - ``+test=returns``: a return at each clk_qtr phase of a slot.
+   * - R5
+     - At ratio 1 a block keeps 4.5 words; leftovers wait across empty slots.
+     - moderate
+     - The latency limit holds while blocks arrive in every slot; leftovers are
+       never padded or dropped.
+     - ``+test=idle``: ratio 1, one block then two empty slots.
+   * - R6
+     - At N=36 and slot 18 alternate slots start mid-clk_qtr, so latency would
+       alternate by two cycles.
+     - moderate
+     - The output reorder starts its reads at a fixed phase of the divider
+       counter. (Blocks are now delivered whole, so the input window cannot
+       move inside an 18-cycle slot.)
+     - Bench built at ``BLOCK_POINTS`` 36 (``make bench-36``), ratios 2/3 and
+       1.
+   * - R7
+     - A reset while idle never reaches gated control registers; ``rst_n``
+       0.3 ns into a clk_qtr cycle leaves ``eq_valid`` high.
+     - serious
+     - A domain in reset holds its gates open; minimum reset lengths in
+       clk_qtr edges; the reset sequence pulses ``div_sync``.
+     - ``+test=resets`` (``rst_n`` in each clk_core cycle of a clk_qtr period
+       while ``eq_valid`` is 1); four-state Icarus run from power-up, not built
+       yet.
+   * - R8
+     - A gated slot sequencer loses cycles in idle spans and moves later blocks
+       off the clk_qtr edge; ``div_sync`` while running shortens a clk_qtr
+       pulse.
+     - serious
+     - The sequencer runs on the ungated root from terminal counts;
+       ``div_sync`` is honoured only while ``rst_n`` is asserted.
+     - ``+test=idle`` (idle spans of 1,000 plus 0 to 3 cycles);
+       ``+test=resets`` (``div_sync`` strobes mid-traffic).
+   * - R9
+     - With ``scan_en`` held at 1 no shift path gets hold repair; a divider
+       bypass clocks the divided trees early in shift.
+     - serious
+     - The flow's SDC leaves ``scan_mode`` and ``scan_en`` free; divided clocks
+       come from root gates, so shift needs no bypass; lockup latches.
+     - Sign-off shift mode at FF and the shift simulation of all eight chains
+       on the routed netlist, not run yet.
+   * - R10
+     - A ratio taken at slot start makes the first block of the new ratio
+       wait for the drain, above 200 cycles.
+     - moderate
+     - The set is taken at window opening and a ratio change holds the window
+       closed until the pipeline drains.
+     - ``+test=ratio_change``: ratio writes in each cycle of a window, both
+       directions, largest latency at most 200.
+   * - R11
+     - The first block after reset reads overlap words never written.
+     - moderate
+     - Blocks are delivered whole (S1), so the framer reads no history.
+     - ``+test=resets``: the first block after ``rst_n`` matches a fresh model
+       run.
+   * - R12
+     - A return after the last output is lost once clk_qtr is gated; a
+       transfer completes into a framer in reset.
+     - serious
+     - clk_qtr is never idle-gated; ``smp_ready`` is ANDed with the reset
+       synchronizer's asynchronously asserted output.
+     - ``+test=returns`` (``tph_valid`` 1 to 50 clk_qtr cycles after the last
+       ``eq_valid``, then idle and wake); ``+test=resets`` (sub-cycle offsets
+       in a window, bench assertion that no handshake happens while ``rst_n``
+       is low).
+   * - R13
+     - clk_core insertion at SS does not fit 350 ps with the pin far from the
+       root and weak gates.
+     - serious
+     - Pin at mid-height on the west edge; a strong root gate; leaf gates that
+       drive their flops unbuffered; a per-stage budget.
+     - Insertion script on the clock-tree database, not run yet.
+   * - R14
+     - A divider flop and bypass mux on clk_qtr's path only give 103 ps of
+       skew at ratio paths.
+     - serious
+     - Every domain passes through one root gate of the same cell; divided
+       clocks are generated on the gate outputs.
+     - Skew script on the routed database at SS and FF; setup and hold of the
+       gearbox and phase-return paths, not run yet.
+   * - R15
+     - At ratio 1 a bin-buffer macro gets a read and a write in one cycle.
+     - moderate
+     - The first read is issued in the cycle after the last write;
+       N/2 + K/2 is at most 2T.
+     - Assertion in ``rsmp_bin_mapper``, exercised by ``+test=ratio_1`` with
+       back-to-back blocks.
+   * - S1
+     - Forty slices share a line in turns, so a slice's previous block is not
+       the line's; a third of the outputs use a false overlap, and every slice
+       applies the line's carry.
+     - serious
+     - The distributor sends every block whole, overlap included. The carry
+       is taken against the line's preceding block (slope and stride
+       registers).
+     - Every bench run delivers whole blocks; ``+test=carry`` includes a
+       stride above one.
+   * - S2
+     - An asynchronously asserted reset into synchronous logic can clear the
+       staged mask before the apply bit and corrupt the applied set.
+     - serious
+     - Each domain's reset asserts and releases on its clock; the
+       asynchronous output only forces ready outputs low.
+     - ``+test=resets``; the race itself is below what a zero-delay bench
+       shows, so the structure is held by the crossings check at sign-off.
+   * - S3
+     - A later ``div_sync`` out of phase moves one slice's clk_qtr against
+       its neighbours and gives clk_half a short period.
+     - moderate
+     - Every later strobe comes a multiple of four cycles after the first
+       (interface rule).
+     - Bench assertion on every ``div_sync``; ``+test=resets`` with an
+       ``rst_n``-only reset and a strobe during AXI traffic.
+   * - S4
+     - Summed returns can carry more than one sample; a 16-bit sum drops whole
+       samples.
+     - serious
+     - The sum is 24 bits; the window moves by the whole carry up to 3, clips
+       beyond and sets ``phase_clipped``.
+     - ``+test=carry`` (carry of 2 and a clipped carry).
+   * - S5
+     - The first block after a ratio change waits for positions held from the
+       old ratio and breaks 200 cycles.
+     - serious
+     - Whole-block delivery (S1) removes the pending positions; the block
+       after the drain carries its own overlap.
+     - ``+test=ratio_change``, largest latency at most 200.
