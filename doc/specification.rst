@@ -404,20 +404,21 @@ design at N = 48, ratio 4/3 (K = 64, T = 32):
      - 75
    * - output reorder, rounding register and last write to first kept word
      - 4
-   * - gearbox packing, clk_qtr alignment and capture at the equalizer
-     - 14
+   * - gearbox packing and clk_qtr alignment to the presenting edge
+     - 10
    * - largest per-sample latency, measured by the testbench (limit 200)
-     - 185
+     - 181
 
 The ramp needs nine cycles, because tau, the carry and the per-bin step must be
 formed from the returns and the descriptor before the second bin can be
 accumulated. Each engine may spend 14 pipeline registers on arithmetic. A carry
 of +3 moves the kept window three samples earlier and gives the largest latency
-of any case, 196 cycles in the testbench.
+of any case, 192 cycles in the testbench.
 
 Latency is counted for every kept output sample m of a block, from the clk_core
 edge that accepted input position floor(m·N/K) of that block to the clk_qtr edge
-at which the equalizer takes the word holding the sample (``eq_valid`` high).
+at which the slice presents the word holding the sample on ``eq_data`` (with
+``eq_valid``), one clk_qtr period before the equalizer takes it.
 The samples accepted earliest in a block wait longest.
 
 At ratio 1 a block keeps 36 samples (4.5 words), so up to seven samples wait

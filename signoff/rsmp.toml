@@ -73,3 +73,20 @@ reason = "registers sit at word addresses, so the byte offset is ignored"
 module = "rsmp_reset_sync"
 text = ["scan_mode ? reset_in_n"]
 reason = "the scan bypass is used only in scan mode, which the functional bench never enters; the scan shift simulation covers it"
+
+# divider sync, north, clk_core, budgeted like the samples
+[[timing.port]]
+name = "div_sync"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+# scan chains, north, scan_clk
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]

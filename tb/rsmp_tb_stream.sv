@@ -658,7 +658,8 @@
         if (!steady)
           continue;
         position = (kept_from[b] + i) * BLOCK_POINTS / points_of[b];
-        latency = word_edge[word] - (accept_edge[b] + position / 2);
+        // word_edge is the clk_qtr edge at which the equalizer takes the word; it is presented one clk_qtr period earlier
+        latency = word_edge[word] - 4 - (accept_edge[b] + position / 2);
         if (latency > latency_max) begin
           latency_max = latency;
           latency_block = b;

@@ -1,0 +1,117 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+NUM_CORES ?= 4
+
+WORK_HOME := $(CURDIR)/build/flow
+DESIGN_CONFIG := $(CURDIR)/flow/config.mk
+RESULTS := $(WORK_HOME)/results/asap7/rsmp/base
+REPORTS := $(WORK_HOME)/reports/asap7/rsmp/base
+
+# DFFHQx4 has no scan twin, and the platform's list overrides any in the design's configuration
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+.PHONY: ci model-check bench-36 signoff-function all synth floorplan place cts route timing block-points early check-floorplan check-floorplan-bad \
+  signoff model bench clean
+
+all: place
+
+# flow stages, each stage's database kept in $(RESULTS)
+synth floorplan place cts route:
+	$(ORFS) $@
+
+# slack of each clock at a stage's database, against the constraints as they stand
+STAGE ?= 3_place
+timing:
+	$(ORFS) RSMP_STAGE=$(STAGE) RSMP_REPORTS=$(REPORTS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl
+
+# both block sizes at their first synthesis, each from a copy of the package with its size
+block-points:
+	for points in 36 48; do \
+	  mkdir -p $(WORK_HOME)/n$$points; \
+	  sed -E 's/(BLOCK_POINTS = )[0-9]+/\1'$$points'/' rtl/rsmp_pkg.sv > $(WORK_HOME)/n$$points/rsmp_pkg.sv; \
+	  $(ORFS) FLOW_VARIANT=n$$points RSMP_PACKAGE=$(WORK_HOME)/n$$points/rsmp_pkg.sv synth || exit 1; \
+	done
+	for points in 36 48; do \
+	  printf 'BLOCK_POINTS %s: ' $$points; \
+	  awk '/cells$$/ && !done { print $$1 " cells"; done = 1 } /Chip area/ { print $$NF " um2" }' \
+	    $(WORK_HOME)/reports/asap7/rsmp/n$$points/synth_stat.txt | paste -sd ' '; \
+	done
+
+# checks on the placed design
+early:
+	signoff run signoff/rsmp.toml --early $(RESULTS)/3_place.odb --out $(WORK_HOME)/early -j $(NUM_CORES)
+
+check-floorplan:
+	DESIGN=$(RESULTS)/3_place.odb CONFIG=flow/config.mk PIN_ORDER=flow/pin_order.tcl \
+	  SYNTH_STAT=$(REPORTS)/synth_stat.txt openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# the check must reject a floorplan that breaks the plan, with its own verdict rather than a crash
+check-floorplan-bad:
+	DESIGN=tests/cases/floorplan_bad/placed.def CONFIG=tests/cases/floorplan_bad/config.mk \
+	  PIN_ORDER=flow/pin_order.tcl SYNTH_STAT=tests/cases/floorplan_bad/synth_stat.txt \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(WORK_HOME)/check_floorplan_bad.log 2>&1; \
+	  status=$$?; cat $(WORK_HOME)/check_floorplan_bad.log; \
+	  test $$status -ne 0 && grep -q '^check_floorplan: [1-9][0-9]* failed' $(WORK_HOME)/check_floorplan_bad.log
+
+signoff:
+	signoff run signoff/rsmp.toml
+
+# model and testbench
+model:
+	$(PYTHON) model/gen_vectors.py
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/accuracy.py
+
+# the vectors in tests/cases must be what the model gives now
+model-check:
+	rm -rf $(WORK_HOME)/cases
+	$(PYTHON) model/gen_vectors.py --out $(WORK_HOME)/cases
+	diff -r -x README tests/cases $(WORK_HOME)/cases
+	$(PYTHON) model/test_model.py
+
+BENCH_DIR := $(WORK_HOME)/bench
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+bench:
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -Itb -Mdir $(BENCH_DIR)/obj --top-module rsmp_tb \
+	  sim/fakeram_32x46.v sim/fakeram7_64x28.v $(BENCH_FILES) -o rsmp_tb
+	for run in $(BENCH_RUNS); do \
+	  $(BENCH_DIR)/obj/rsmp_tb $$(echo $$run | tr ',' ' ') +period_ns=1.0 > $(BENCH_DIR)/$$run.log 2>&1; \
+	  tail -1 $(BENCH_DIR)/$$run.log | grep -q '^BENCH PASS' || { echo "bench $$run failed"; exit 1; }; \
+	  echo "bench $$run passed"; \
+	done
+
+# the same bench at BLOCK_POINTS 36, from a copy of the package
+BENCH36_DIR := $(WORK_HOME)/bench36
+bench-36:
+	mkdir -p $(BENCH36_DIR)
+	sed -E 's/(BLOCK_POINTS = )[0-9]+/\136/' rtl/rsmp_pkg.sv > $(BENCH36_DIR)/rsmp_pkg.sv
+	verilator --binary --timing -Wno-fatal -Itb -Mdir $(BENCH36_DIR)/obj --top-module rsmp_tb \
+	  sim/fakeram_32x46.v sim/fakeram7_64x28.v $(BENCH36_DIR)/rsmp_pkg.sv \
+	  $(filter-out rtl/rsmp_pkg.sv,$(BENCH_FILES)) -o rsmp_tb
+	failed=0; for run in $(BENCH_RUNS); do \
+	  $(BENCH36_DIR)/obj/rsmp_tb $$(echo $$run | tr ',' ' ') +period_ns=1.0 > $(BENCH36_DIR)/$$run.log 2>&1; \
+	  if tail -1 $(BENCH36_DIR)/$$run.log | grep -q '^BENCH PASS'; then echo "bench-36 $$run passed"; \
+	  else echo "bench-36 $$run failed"; failed=1; fi; \
+	done; exit $$failed
+
+# function checks of the sign-off command: lock, design.json, bench and mutants
+signoff-function:
+	signoff run signoff/rsmp.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(WORK_HOME)/signoff-function
+
+# continuous integration: model, function checks, flow through placement, early sign-off, floorplan check
+ci:
+	$(MAKE) model-check
+	$(MAKE) signoff-function
+	$(MAKE) synth place
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad
+
+clean:
+	rm -rf $(WORK_HOME) $(BENCH_DIR)

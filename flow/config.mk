@@ -1,0 +1,62 @@
+export DESIGN_NAME = rsmp
+export DESIGN_NICKNAME = rsmp
+export PLATFORM = asap7
+
+RSMP_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export RSMP_FLOW = $(RSMP_HOME)/flow
+
+# sources
+RSMP_RTL ?= $(RSMP_HOME)/rtl
+RSMP_PACKAGE ?= $(RSMP_RTL)/rsmp_pkg.sv
+export VERILOG_FILES = $(RSMP_PACKAGE) $(filter-out %/rsmp_pkg.sv,$(sort $(wildcard $(RSMP_RTL)/*.sv)))
+export SDC_FILE = $(RSMP_HOME)/constraints/flow.sdc
+export RSMP_FLOW_SDC = $(SDC_FILE)
+
+# libraries
+# LVT comes first, so flops and clock buffers are LVT
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_32x46.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram_32x46.lib $(LIB_DIR)/fakeram7_64x28.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis at the slow corner
+export CORNER = WC
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(RSMP_FLOW)/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export RSMP_GATE_MIN_FLOPS = 4
+
+# floorplan
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 1.5
+export CORE_MARGIN = 2.16
+export FOOTPRINT_TCL = $(RSMP_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(RSMP_FLOW)/macros.tcl
+export TAPCELL_TCL = $(RSMP_FLOW)/tapcell.tcl
+export PDN_TCL = $(RSMP_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(RSMP_FLOW)/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# placement
+export PLACE_DENSITY = 0.64
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(RSMP_FLOW)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(RSMP_FLOW)/place_repair.tcl
+
+# clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(RSMP_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+export TNS_END_PERCENT = 100
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# report_checks -from never ends where scan_mode selects the clock ahead of a reference pin
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,3 @@
+# setup repair on the placed design, ahead of legalization, so that the tree starts from met paths
+estimate_parasitics -placement
+repair_timing_helper -setup

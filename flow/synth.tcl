@@ -1,0 +1,50 @@
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# coarse and fine
+set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+synth -flatten -run :fine {*}$synth_args
+synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+chformal -remove
+delete t:\$print
+opt -purge
+
+# register names
+splitnets
+yosys rename -wire t:*DFF*
+
+# latches
+techmap -map $::env(LATCH_MAP_FILE)
+
+# clock gates
+# Every register bank with an enable gets a gate, whose test enable is scan_en so that shift reaches each flop.
+clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(RSMP_GATE_MIN_FLOPS)
+yosys cd $::env(DESIGN_NAME)
+foreach gate [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_L] {
+  set gate_name [lindex [split $gate /] end]
+  if {[string match *clockgate* $gate_name]} {
+    yosys connect -port $gate_name SE scan_en
+  }
+}
+yosys cd
+
+# flops
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+
+# gates
+log_cmd abc {*}$abc_args
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# reports
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v

@@ -1,0 +1,74 @@
+# sopron-rsmp
+
+sopron-rsmp is one slice of the frequency-domain resampler in a 100G coherent
+receiver DSP. It takes complex samples at 1.5 samples per symbol in overlap-save
+blocks of 48, transforms them with a 48-point FFT, drops or zero-stuffs
+band-edge bins, applies the fractional timing phase as a linear phase across
+bins, and returns to the time domain with a 32-, 48- or 64-point inverse FFT for
+ratios of 2/3, 1 and 4/3. The equalizer behind it gets eight samples per clk_qtr
+cycle. The block is implemented in ASAP7 at 1.0 GHz on clk_core, with clk_half
+(AXI4-Lite) and clk_qtr divided on the block, eight SRAM macros and a scan
+shift mode with eight chains.
+
+![placed layout](runs/place-latest.png)
+
+The design is not signed off. It has been taken through global placement; the
+clock tree, routing, GDS and the sign-off run come next (see "Status").
+
+## Documents
+
+| document | contents |
+| --- | --- |
+| `doc/specification.rst` | function, arithmetic, schedule, clocking, floorplan |
+| `doc/interface.rst` | ports, registers, resets, the distributor's and the equalizer's contracts |
+| `doc/design_review.rst` | failing cases found in the plan, their fixes and covering tests |
+| `doc/accuracy.rst` | error of the fixed-point design against a double-precision resampler |
+| `runs/` | table of flow runs and a record of each run that decided something |
+
+## Tools
+
+The project needs the tools installed on the chip machine: Yosys (with
+`read_slang`), Verilator, Icarus Verilog, OpenROAD-flow-scripts in `$FLOW_HOME`
+with its ASAP7 platform, Python 3 with NumPy, and `signoff`, the sign-off
+command. `signoff` is the project's sign-off: only its `SIGNOFF PASS` counts as
+signed off.
+
+## Test command
+
+    make ci
+
+This runs the model's unit tests, `signoff run signoff/rsmp.toml --only
+lock,design,bench,mutants`, the flow through global placement, `signoff run
+--early` on the placed database, and the floorplan and scan check (which is
+also shown to reject a bad floorplan). `.ci/run` calls it.
+
+Other targets: `make model` (vectors and accuracy), `make bench` (the twelve
+testbench runs), `make bench-36` (the same at `BLOCK_POINTS` 36), `make synth`,
+`make place`, `make block-points` (first synthesis at both block sizes),
+`make signoff`.
+
+## Targets and results
+
+| target | limit | result | from |
+| --- | --- | --- | --- |
+| clk_core setup at SS, placed | within -50 ps (first milestone) | see runs/runs.rst | place run in runs/ |
+| latency, clk_core cycles | at most 200 | 185 (ratio 4/3), 196 (carry of +3) | bench, commit of this README |
+| input rate at ratio 4/3, scaled | at least 1.5 | 1.125 x 48/36 = 1.5 | bench workload run |
+| output rate at ratio 4/3, scaled | at least 2.0 | 1.5 x 48/36 = 2.0 | bench workload run |
+| bench on RTL | every run passes | 12 of 12 | `signoff --only bench` |
+| mutants | 26 of 30, 14 of 20 | passed (5 survivors listed in runs/bench-1.rst) | `signoff --only mutants` |
+| cells at first synthesis | about 50,000 planned (locked 100,000) | 128,624 | runs/synth-1.rst |
+| utilization and outline | 54%, 2:3 | 54%, 2:3 | runs/synth-1.rst |
+| hold, skew, insertion, idle power, clock-gate and SLVT shares, IR drop | see the requirements | not measured yet | |
+
+## Status
+
+Closed: specification and interface, the review table, the bit-exact model and
+its accuracy report, the full RTL at both block sizes, the self-checking
+testbench (12 runs, all passing at `BLOCK_POINTS` 48), mutants, constraints for
+both modes, and the flow through global placement.
+
+Open, each listed in `signoff/pending` or in the runs: placed setup slack,
+the clock tree and the ratio-path skew, routing, GDS, the sign-off run in both
+modes, coverage, the four-state reset simulation, the scan shift simulation,
+power and the project's own measurement scripts.
