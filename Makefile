@@ -69,7 +69,7 @@ model:
 model-check:
 	rm -rf $(WORK_HOME)/cases
 	$(PYTHON) model/gen_vectors.py --out $(WORK_HOME)/cases
-	diff -r -x README tests/cases $(WORK_HOME)/cases
+	diff -r -x README -x floorplan_bad tests/cases $(WORK_HOME)/cases
 	$(PYTHON) model/test_model.py
 
 BENCH_DIR := $(WORK_HOME)/bench

@@ -394,26 +394,25 @@ design at N = 48, ratio 4/3 (K = 64, T = 32):
      - 21
    * - slot start to the first forward input (framer read and register)
      - 2
-   * - forward engine, first input to last output (23 + 23 + 12 of pipeline)
-     - 58
+   * - forward engine, first input to last output (23 + 23 + 14 of pipeline)
+     - 60
    * - bin buffer, last bin to first bin read out
      - 2
    * - ramp: tau, step, accumulator, table, multiplier
-     - 9
-   * - inverse engine, first input to last output (31 + 31 + 13 of pipeline)
-     - 75
+     - 7
+   * - inverse engine, first input to last output (31 + 31 + 14 of pipeline)
+     - 76
    * - output reorder, rounding register and last write to first kept word
      - 4
    * - gearbox packing and clk_qtr alignment to the presenting edge
-     - 10
+     - 9
    * - largest per-sample latency, measured by the testbench (limit 200)
      - 181
 
-The ramp needs nine cycles, because tau, the carry and the per-bin step must be
-formed from the returns and the descriptor before the second bin can be
-accumulated. Each engine may spend 14 pipeline registers on arithmetic. A carry
+The ramp needs seven cycles, because tau and the per-bin step must be formed
+from the returns and the descriptor before the second bin can be accumulated. Each engine may spend 14 pipeline registers on arithmetic. A carry
 of +3 moves the kept window three samples earlier and gives the largest latency
-of any case, 192 cycles in the testbench.
+of any case, 193 cycles in the testbench.
 
 Latency is counted for every kept output sample m of a block, from the clk_core
 edge that accepted input position floor(m·N/K) of that block to the clk_qtr edge

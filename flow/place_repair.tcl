@@ -1,3 +1,6 @@
 # setup repair on the placed design, ahead of legalization, so that the tree starts from met paths
 estimate_parasitics -placement
 repair_timing_helper -setup
+
+# buffers, tie cells, lockup latches and port buffers added since the grid was built
+global_connect

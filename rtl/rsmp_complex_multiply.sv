@@ -15,11 +15,10 @@ module rsmp_complex_multiply #(
   output logic [2*OUT_BITS-1:0] result
 );
 
-  localparam int PRODUCT_BITS = DATA_BITS + 13;
-  localparam int SUM_BITS = PRODUCT_BITS + 1;
+  localparam int LOW_BITS = 6;
+  localparam int PART_BITS = DATA_BITS + 8;
+  localparam int SUM_BITS = DATA_BITS + 14;
   localparam logic signed [SUM_BITS-1:0] HALF = SUM_BITS'(1) <<< (SHIFT - 1);
-  localparam logic signed [SUM_BITS-1:0] HIGH = (SUM_BITS'(1) <<< (OUT_BITS - 1)) - 1;
-  localparam logic signed [SUM_BITS-1:0] LOW = -(SUM_BITS'(1) <<< (OUT_BITS - 1));
 
   // (a + jb)(c + jd) with three products: c(a + b) - b(c + d) and c(a + b) + a(d - c)
   logic signed [DATA_BITS-1:0] data_i;
@@ -40,53 +39,73 @@ module rsmp_complex_multiply #(
   assign factor_difference = factors[24:12];
   assign factor_sum = factors[37:25];
 
-  // products, bypass scales by 2^11
-  logic signed [PRODUCT_BITS-1:0] product_common;
-  logic signed [PRODUCT_BITS-1:0] product_real;
-  logic signed [PRODUCT_BITS-1:0] product_imag;
+  // factor split into a signed high part and an unsigned low part of six bits
+  logic signed [6:0] real_low;
+  logic signed [6:0] difference_low;
+  logic signed [6:0] sum_low;
+  logic signed [5:0] real_high;
+  logic signed [6:0] difference_high;
+  logic signed [6:0] sum_high;
+
+  assign real_low = {1'b0, factor_real[LOW_BITS-1:0]};
+  assign difference_low = {1'b0, factor_difference[LOW_BITS-1:0]};
+  assign sum_low = {1'b0, factor_sum[LOW_BITS-1:0]};
+  assign real_high = factor_real[11:LOW_BITS];
+  assign difference_high = factor_difference[12:LOW_BITS];
+  assign sum_high = factor_sum[12:LOW_BITS];
+
+  // partial products, bypass scales by 2^11
+  logic signed [PART_BITS-1:0] common_low;
+  logic signed [PART_BITS-1:0] common_high;
+  logic signed [PART_BITS-1:0] real_part_low;
+  logic signed [PART_BITS-1:0] real_part_high;
+  logic signed [PART_BITS-1:0] imag_part_low;
+  logic signed [PART_BITS-1:0] imag_part_high;
   logic passed;
 
   always_ff @(posedge clk) begin
     passed <= bypass;
     if (bypass) begin
-      product_common <= PRODUCT_BITS'(bypass_i) <<< 11;
-      product_real <= '0;
-      product_imag <= PRODUCT_BITS'(bypass_q) <<< 11;
+      common_low <= '0;
+      common_high <= PART_BITS'(bypass_i) <<< (11 - LOW_BITS);
+      real_part_low <= '0;
+      real_part_high <= '0;
+      imag_part_low <= '0;
+      imag_part_high <= PART_BITS'(bypass_q) <<< (11 - LOW_BITS);
     end else begin
-      product_common <= sum * factor_real;
-      product_real <= data_q * factor_sum;
-      product_imag <= data_i * factor_difference;
+      common_low <= sum * real_low;
+      common_high <= sum * real_high;
+      real_part_low <= data_q * sum_low;
+      real_part_high <= data_q * sum_high;
+      imag_part_low <= data_i * difference_low;
+      imag_part_high <= data_i * difference_high;
     end
   end
 
-  // sum, round and saturate
-  logic signed [SUM_BITS-1:0] sum_i;
-  logic signed [SUM_BITS-1:0] sum_q;
-  logic signed [SUM_BITS-1:0] shifted_i;
-  logic signed [SUM_BITS-1:0] shifted_q;
-  logic [OUT_BITS-1:0] clipped_i;
-  logic [OUT_BITS-1:0] clipped_q;
+  // sum of products with the rounding half
+  logic signed [SUM_BITS-1:0] total_i;
+  logic signed [SUM_BITS-1:0] total_q;
 
-  always_comb begin
-    sum_i = SUM_BITS'(product_common) - SUM_BITS'(product_real) + HALF;
-    sum_q = (passed ? '0 : SUM_BITS'(product_common)) + SUM_BITS'(product_imag) + HALF;
-    shifted_i = sum_i >>> SHIFT;
-    shifted_q = sum_q >>> SHIFT;
-    if (shifted_i > HIGH)
-      clipped_i = HIGH[OUT_BITS-1:0];
-    else if (shifted_i < LOW)
-      clipped_i = LOW[OUT_BITS-1:0];
+  always_ff @(posedge clk) begin
+    total_i <= (SUM_BITS'(common_high) <<< LOW_BITS) + SUM_BITS'(common_low)
+             - (SUM_BITS'(real_part_high) <<< LOW_BITS) - SUM_BITS'(real_part_low) + HALF;
+    if (passed)
+      total_q <= (SUM_BITS'(imag_part_high) <<< LOW_BITS) + HALF;
     else
-      clipped_i = shifted_i[OUT_BITS-1:0];
-    if (shifted_q > HIGH)
-      clipped_q = HIGH[OUT_BITS-1:0];
-    else if (shifted_q < LOW)
-      clipped_q = LOW[OUT_BITS-1:0];
-    else
-      clipped_q = shifted_q[OUT_BITS-1:0];
+      total_q <= (SUM_BITS'(common_high) <<< LOW_BITS) + SUM_BITS'(common_low)
+               + (SUM_BITS'(imag_part_high) <<< LOW_BITS) + SUM_BITS'(imag_part_low) + HALF;
   end
 
-  assign rounded = {clipped_q, clipped_i};
+  // shift and saturate
+  function automatic logic [OUT_BITS-1:0] clip(input logic [SUM_BITS-1:0] value);
+    logic [SUM_BITS-SHIFT-OUT_BITS:0] upper;
+    upper = value[SUM_BITS-1:SHIFT+OUT_BITS-1];
+    if (upper == '0 || upper == '1)
+      return value[SHIFT+OUT_BITS-1:SHIFT];
+    return {value[SUM_BITS-1], {(OUT_BITS-1){!value[SUM_BITS-1]}}};
+  endfunction
+
+  assign rounded = {clip(total_q), clip(total_i)};
 
   always_ff @(posedge clk) begin
     if (external_load)

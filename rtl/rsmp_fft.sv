@@ -43,10 +43,10 @@ module rsmp_fft
 
   localparam logic [32*30-1:0] COMBINE_TABLE = build_combine_table();
 
-  // input register, samples scaled by 8, lane 1 one cycle behind lane 0
+  // input register, samples scaled by 8, lane 1 two cycles behind lane 0
   logic [9:0] input_tag;
   logic [1:0][27:0] input_data;
-  logic [27:0] odd_held;
+  logic [27:0] odd_held [2:1];
 
   always_ff @(posedge clk) begin
     if (!reset_n)
@@ -54,8 +54,9 @@ module rsmp_fft
     else
       input_tag <= {2'b00, frame_index, frame_last, frame_first, frame_valid};
     input_data[0] <= {frame_data[19], frame_data[19:10], 3'b000, frame_data[9], frame_data[9:0], 3'b000};
-    odd_held <= {frame_data[39], frame_data[39:30], 3'b000, frame_data[29], frame_data[29:20], 3'b000};
-    input_data[1] <= odd_held;
+    odd_held[1] <= {frame_data[39], frame_data[39:30], 3'b000, frame_data[29], frame_data[29:20], 3'b000};
+    odd_held[2] <= odd_held[1];
+    input_data[1] <= odd_held[2];
   end
 
   // lane stages
@@ -78,6 +79,7 @@ module rsmp_fft
     ) u_stage_24 (
       .clk(clk),
       .reset_n(reset_n),
+      .block_ratio(2'b00),
       .in_tag(input_tag),
       .in_data(input_data),
       .out_tag(tag_24),
@@ -92,6 +94,7 @@ module rsmp_fft
     ) u_stage_8 (
       .clk(clk),
       .reset_n(reset_n),
+      .block_ratio(2'b00),
       .in_tag(tag_24),
       .in_data(data_24),
       .out_tag(tag_8),
@@ -106,6 +109,7 @@ module rsmp_fft
     ) u_stage_4 (
       .clk(clk),
       .reset_n(reset_n),
+      .block_ratio(2'b00),
       .in_tag(tag_8),
       .in_data(data_8),
       .out_tag(tag_4),
@@ -120,6 +124,7 @@ module rsmp_fft
     ) u_stage_2 (
       .clk(clk),
       .reset_n(reset_n),
+      .block_ratio(2'b00),
       .in_tag(tag_4),
       .in_data(data_4),
       .out_tag(lane_tag),
@@ -139,6 +144,7 @@ module rsmp_fft
     ) u_stage_18 (
       .clk(clk),
       .reset_n(reset_n),
+      .block_ratio(2'b00),
       .in_tag(input_tag),
       .in_data(input_data),
       .out_tag(tag_18),
@@ -153,6 +159,7 @@ module rsmp_fft
     ) u_stage_6 (
       .clk(clk),
       .reset_n(reset_n),
+      .block_ratio(2'b00),
       .in_tag(tag_18),
       .in_data(data_18),
       .out_tag(tag_6),
@@ -167,6 +174,7 @@ module rsmp_fft
     ) u_stage_3 (
       .clk(clk),
       .reset_n(reset_n),
+      .block_ratio(2'b00),
       .in_tag(tag_6),
       .in_data(data_6),
       .out_tag(lane_tag),
@@ -176,19 +184,23 @@ module rsmp_fft
 
   // final radix-2 with P = rnd(O * W_N^k, 11) folded into one rounding:
   // X[k] = sat((O*W + 2^11*E + 3*2^10) >> 12), X[k+N/2] = sat((2^11*E - O*W + 3*2^10 - 1) >> 12)
-  logic [29:0] combine_entry;
-  logic [9:0] combine_tag [2:1];
-  logic [27:0] even_line [2:1];
+  // O arrives two cycles after E, then takes partial products, their sums and the output register
+  logic [29:0] entry_line [2:1];
+  logic [9:0] combine_tag [4:1];
+  logic [27:0] even_line [4:1];
 
   always_ff @(posedge clk) begin
-    combine_entry <= COMBINE_TABLE[lane_tag[7:3]*30 +: 30];
+    entry_line[1] <= COMBINE_TABLE[lane_tag[7:3]*30 +: 30];
+    entry_line[2] <= entry_line[1];
     even_line[1] <= lane_data[0];
-    even_line[2] <= even_line[1];
     combine_tag[1] <= lane_tag;
-    combine_tag[2] <= combine_tag[1];
+    for (int i = 2; i <= 4; i++) begin
+      even_line[i] <= even_line[i-1];
+      combine_tag[i] <= combine_tag[i-1];
+    end
     if (!reset_n) begin
-      combine_tag[1][0] <= 1'b0;
-      combine_tag[2][0] <= 1'b0;
+      for (int i = 1; i <= 4; i++)
+        combine_tag[i][0] <= 1'b0;
     end
   end
 
@@ -196,65 +208,90 @@ module rsmp_fft
   logic signed [13:0] odd_q;
   logic signed [11:0] twiddle_i;
   logic signed [11:0] twiddle_q;
-  logic signed [25:0] product_ii;
-  logic signed [25:0] product_qq;
-  logic signed [25:0] product_iq;
-  logic signed [25:0] product_qi;
-  logic [4:0] combine_index;
+  logic signed [6:0] twiddle_i_low;
+  logic signed [6:0] twiddle_q_low;
+  logic signed [5:0] twiddle_i_high;
+  logic signed [5:0] twiddle_q_high;
 
   assign odd_i = lane_data[1][13:0];
   assign odd_q = lane_data[1][27:14];
-  assign twiddle_i = combine_entry[16:5];
-  assign twiddle_q = combine_entry[28:17];
+  assign twiddle_i = entry_line[2][16:5];
+  assign twiddle_q = entry_line[2][28:17];
+  assign twiddle_i_low = {1'b0, twiddle_i[5:0]};
+  assign twiddle_q_low = {1'b0, twiddle_q[5:0]};
+  assign twiddle_i_high = twiddle_i[11:6];
+  assign twiddle_q_high = twiddle_q[11:6];
 
-  // products, k = 0 passes O scaled by 2^11
+  // partial products over the low and high six twiddle bits, k = 0 passes O scaled by 2^11
+  logic signed [20:0] part_ii_low;
+  logic signed [20:0] part_ii_high;
+  logic signed [20:0] part_qq_low;
+  logic signed [20:0] part_qq_high;
+  logic signed [20:0] part_iq_low;
+  logic signed [20:0] part_iq_high;
+  logic signed [20:0] part_qi_low;
+  logic signed [20:0] part_qi_high;
+  logic [4:0] index_line [2:1];
+
   always_ff @(posedge clk) begin
-    combine_index <= combine_entry[4:0];
-    if (combine_entry[29]) begin
-      product_ii <= 26'(odd_i) <<< 11;
-      product_qq <= '0;
-      product_iq <= '0;
-      product_qi <= 26'(odd_q) <<< 11;
+    index_line[1] <= entry_line[2][4:0];
+    index_line[2] <= index_line[1];
+    if (entry_line[2][29]) begin
+      part_ii_low <= '0;
+      part_ii_high <= 21'(odd_i) <<< 5;
+      part_qq_low <= '0;
+      part_qq_high <= '0;
+      part_iq_low <= '0;
+      part_iq_high <= '0;
+      part_qi_low <= '0;
+      part_qi_high <= 21'(odd_q) <<< 5;
     end else begin
-      product_ii <= odd_i * twiddle_i;
-      product_qq <= odd_q * twiddle_q;
-      product_iq <= odd_i * twiddle_q;
-      product_qi <= odd_q * twiddle_i;
+      part_ii_low <= odd_i * twiddle_i_low;
+      part_ii_high <= odd_i * twiddle_i_high;
+      part_qq_low <= odd_q * twiddle_q_low;
+      part_qq_high <= odd_q * twiddle_q_high;
+      part_iq_low <= odd_i * twiddle_q_low;
+      part_iq_high <= odd_i * twiddle_q_high;
+      part_qi_low <= odd_q * twiddle_i_low;
+      part_qi_high <= odd_q * twiddle_i_high;
     end
   end
 
-  function automatic logic [13:0] combine_round(input logic signed [28:0] value);
-    logic signed [28:0] shifted;
-    shifted = value >>> 12;
-    if (shifted > 29'sd8191)
-      return 14'h1fff;
-    if (shifted < -29'sd8192)
-      return 14'h2000;
-    return shifted[13:0];
-  endfunction
-
+  // O * W
   logic signed [28:0] rotated_i;
   logic signed [28:0] rotated_q;
+
+  always_ff @(posedge clk) begin
+    rotated_i <= (29'(part_ii_high) <<< 6) + 29'(part_ii_low) - (29'(part_qq_high) <<< 6) - 29'(part_qq_low);
+    rotated_q <= (29'(part_iq_high) <<< 6) + 29'(part_iq_low) + (29'(part_qi_high) <<< 6) + 29'(part_qi_low);
+  end
+
+  function automatic logic [13:0] combine_round(input logic signed [28:0] value);
+    logic [3:0] upper;
+    upper = value[28:25];
+    if (upper == '0 || upper == '1)
+      return value[25:12];
+    return {value[28], {13{!value[28]}}};
+  endfunction
+
   logic signed [28:0] even_i;
   logic signed [28:0] even_q;
 
-  assign rotated_i = 29'(product_ii) - 29'(product_qq);
-  assign rotated_q = 29'(product_iq) + 29'(product_qi);
-  assign even_i = 29'(signed'(even_line[2][13:0])) <<< 11;
-  assign even_q = 29'(signed'(even_line[2][27:14])) <<< 11;
+  assign even_i = 29'(signed'(even_line[4][13:0])) <<< 11;
+  assign even_q = 29'(signed'(even_line[4][27:14])) <<< 11;
 
   always_ff @(posedge clk) begin
     bin_data0 <= {combine_round(even_q + rotated_q + 29'sd3072), combine_round(even_i + rotated_i + 29'sd3072)};
     bin_data1 <= {combine_round(even_q - rotated_q + 29'sd3071), combine_round(even_i - rotated_i + 29'sd3071)};
-    bin_index <= combine_index;
+    bin_index <= index_line[2];
     if (!reset_n) begin
       bin_valid <= 1'b0;
       bin_first <= 1'b0;
       bin_last <= 1'b0;
     end else begin
-      bin_valid <= combine_tag[2][0];
-      bin_first <= combine_tag[2][0] && combine_tag[2][1];
-      bin_last <= combine_tag[2][0] && combine_tag[2][2];
+      bin_valid <= combine_tag[4][0];
+      bin_first <= combine_tag[4][0] && combine_tag[4][1];
+      bin_last <= combine_tag[4][0] && combine_tag[4][2];
     end
   end
 

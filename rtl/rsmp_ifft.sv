@@ -94,10 +94,11 @@ module rsmp_ifft
     .result(odd_split)
   );
 
-  // lane 1 runs one cycle behind lane 0
+  // lane 1 runs two cycles behind lane 0
   logic [1:0][31:0] split_data;
   logic [31:0] even_split;
   logic [9:0] chain_tag;
+  logic [1:0] block_ratio;
 
   always_ff @(posedge clk) begin
     even_split <= {16'(sum_q), 16'(sum_i)};
@@ -105,6 +106,15 @@ module rsmp_ifft
       chain_tag <= '0;
     else
       chain_tag <= split_tag;
+  end
+
+  // stage bypass follows the ratio of the blocks in flight, which changes only
+  // while the engine is empty
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      block_ratio <= '0;
+    else if (rot_valid && rot_first)
+      block_ratio <= rot_ratio;
   end
 
   assign split_data[0] = even_split;
@@ -135,6 +145,7 @@ module rsmp_ifft
     ) u_stage_32 (
       .clk(clk),
       .reset_n(reset_n),
+      .block_ratio(block_ratio),
       .in_tag(chain_tag),
       .in_data(split_data),
       .out_tag(tag_32),
@@ -150,6 +161,7 @@ module rsmp_ifft
     ) u_stage_24 (
       .clk(clk),
       .reset_n(reset_n),
+      .block_ratio(block_ratio),
       .in_tag(tag_32),
       .in_data(data_32),
       .out_tag(tag_24),
@@ -165,6 +177,7 @@ module rsmp_ifft
     ) u_stage_16 (
       .clk(clk),
       .reset_n(reset_n),
+      .block_ratio(block_ratio),
       .in_tag(tag_24),
       .in_data(data_24),
       .out_tag(tag_16),
@@ -179,6 +192,7 @@ module rsmp_ifft
     ) u_stage_8 (
       .clk(clk),
       .reset_n(reset_n),
+      .block_ratio(block_ratio),
       .in_tag(tag_16),
       .in_data(data_16),
       .out_tag(tag_8),
@@ -193,6 +207,7 @@ module rsmp_ifft
     ) u_stage_4 (
       .clk(clk),
       .reset_n(reset_n),
+      .block_ratio(block_ratio),
       .in_tag(tag_8),
       .in_data(data_8),
       .out_tag(tag_4),
@@ -207,6 +222,7 @@ module rsmp_ifft
     ) u_stage_2 (
       .clk(clk),
       .reset_n(reset_n),
+      .block_ratio(block_ratio),
       .in_tag(tag_4),
       .in_data(data_4),
       .out_tag(lane_tag),
@@ -231,6 +247,7 @@ module rsmp_ifft
     ) u_stage_24 (
       .clk(clk),
       .reset_n(reset_n),
+      .block_ratio(block_ratio),
       .in_tag(chain_tag),
       .in_data(split_data),
       .out_tag(tag_24),
@@ -246,6 +263,7 @@ module rsmp_ifft
     ) u_stage_18 (
       .clk(clk),
       .reset_n(reset_n),
+      .block_ratio(block_ratio),
       .in_tag(tag_24),
       .in_data(data_24),
       .out_tag(tag_18),
@@ -261,6 +279,7 @@ module rsmp_ifft
     ) u_stage_12 (
       .clk(clk),
       .reset_n(reset_n),
+      .block_ratio(block_ratio),
       .in_tag(tag_18),
       .in_data(data_18),
       .out_tag(tag_12),
@@ -275,6 +294,7 @@ module rsmp_ifft
     ) u_stage_6 (
       .clk(clk),
       .reset_n(reset_n),
+      .block_ratio(block_ratio),
       .in_tag(tag_12),
       .in_data(data_12),
       .out_tag(tag_6),
@@ -289,6 +309,7 @@ module rsmp_ifft
     ) u_stage_3 (
       .clk(clk),
       .reset_n(reset_n),
+      .block_ratio(block_ratio),
       .in_tag(tag_6),
       .in_data(data_6),
       .out_tag(lane_tag),
@@ -297,24 +318,29 @@ module rsmp_ifft
   end
 
   // output, lane 0 gives word j's even sample
-  logic [2:0] output_tag;
-  logic [4:0] order_index;
-  logic [31:0] even_output;
+  logic [2:0] output_tag [2:1];
+  logic [4:0] order_index [2:1];
+  logic [31:0] even_output [2:1];
 
   always_ff @(posedge clk) begin
-    order_index <= ORDER_TABLE[(32'(lane_tag[9:8])*32+32'(lane_tag[7:3]))*5 +: 5];
-    even_output <= lane_data[0];
-    if (!reset_n)
-      output_tag <= '0;
-    else
-      output_tag <= lane_tag[2:0];
+    order_index[1] <= ORDER_TABLE[(32'(lane_tag[9:8])*32+32'(lane_tag[7:3]))*5 +: 5];
+    order_index[2] <= order_index[1];
+    even_output[1] <= lane_data[0];
+    even_output[2] <= even_output[1];
+    if (!reset_n) begin
+      output_tag[1] <= '0;
+      output_tag[2] <= '0;
+    end else begin
+      output_tag[1] <= lane_tag[2:0];
+      output_tag[2] <= output_tag[1];
+    end
   end
 
-  assign inv_valid = output_tag[0];
-  assign inv_first = output_tag[0] && output_tag[1];
-  assign inv_last = output_tag[0] && output_tag[2];
-  assign inv_index = order_index;
-  assign inv_data0 = even_output;
+  assign inv_valid = output_tag[2][0];
+  assign inv_first = output_tag[2][0] && output_tag[2][1];
+  assign inv_last = output_tag[2][0] && output_tag[2][2];
+  assign inv_index = order_index[2];
+  assign inv_data0 = even_output[2];
   assign inv_data1 = lane_data[1];
 
   // one descriptor per block in flight

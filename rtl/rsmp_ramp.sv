@@ -26,21 +26,91 @@ module rsmp_ramp
   output logic        busy
 );
 
-  // bins wait here while tau and the step are formed
-  localparam int WAIT_STAGES = 5;
-  localparam int STAGES = WAIT_STAGES + 4;
+  // input register, tau, step product, phase, lookup, partial products, final sum
+  localparam int STAGES = 7;
 
-  // cosine and sine over the first quadrant, so that a lookup is a plain 256-entry table
-  function automatic logic [256*11-1:0] build_quarter(input bit sine);
-    logic [256*11-1:0] table_value;
+  // carry-save adder, {carry, sum}
+  function automatic logic [71:0] compress(input logic [35:0] a, input logic [35:0] b, input logic [35:0] c);
+    logic [35:0] sum;
+    logic [35:0] carry;
+
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // Wallace reduction of the first count rows to two, {carry, sum}
+  function automatic logic [71:0] reduce(input logic [16*36-1:0] rows, input int count);
+    logic [16*36-1:0] work;
+    logic [16*36-1:0] next;
+    int size;
+    int used;
+
+    work = rows;
+    size = count;
+    for (int level = 0; level < 6; level++) begin
+      if (size > 2) begin
+        next = '0;
+        used = 0;
+        for (int group = 0; group < 5; group++) begin
+          if (3 * group + 2 < size) begin
+            {next[36*(used+1) +: 36], next[36*used +: 36]} =
+              compress(work[36*(3*group) +: 36], work[36*(3*group+1) +: 36], work[36*(3*group+2) +: 36]);
+            used = used + 2;
+          end
+        end
+        for (int row = 0; row < 16; row++) begin
+          if (row >= 3 * (size / 3) && row < size) begin
+            next[36*used +: 36] = work[36*row +: 36];
+            used = used + 1;
+          end
+        end
+        work = next;
+        size = used;
+      end
+    end
+    return {work[36 +: 36], work[0 +: 36]};
+  endfunction
+
+  // radix-4 Booth digits of a 12-bit value, {n2, n1, p2, p1} per digit
+  function automatic logic [23:0] booth(input logic [11:0] value);
+    logic [12:0] bits;
+    logic [23:0] digits;
+
+    bits = {value, 1'b0};
+    for (int digit = 0; digit < 6; digit++) begin
+      case (bits[2*digit +: 3])
+        3'b001, 3'b010: digits[4*digit +: 4] = 4'b0001;
+        3'b011: digits[4*digit +: 4] = 4'b0010;
+        3'b100: digits[4*digit +: 4] = 4'b1000;
+        3'b101, 3'b110: digits[4*digit +: 4] = 4'b0100;
+        default: digits[4*digit +: 4] = 4'b0000;
+      endcase
+    end
+    return digits;
+  endfunction
+
+  function automatic logic [23:0] negate(input logic [23:0] digits);
+    logic [23:0] swapped;
+
+    for (int digit = 0; digit < 6; digit++) begin
+      swapped[4*digit +: 4] = {digits[4*digit +: 2], digits[4*digit+2 +: 2]};
+    end
+    return swapped;
+  endfunction
+
+  // cosine and sine over the first quadrant, already in Booth digits
+  function automatic logic [256*24-1:0] build_quarter(input bit sine);
+    logic [256*24-1:0] table_value;
+
     for (int entry = 0; entry < 256; entry++) begin
-      table_value[11*entry +: 11] = 11'(ramp_quarter(sine ? 9'(256 - entry) : 9'(entry)));
+      table_value[24*entry +: 24] = booth(ramp_quarter(sine ? 9'(256 - entry) : 9'(entry)));
     end
     return table_value;
   endfunction
 
-  localparam logic [256*11-1:0] COSINE = build_quarter(1'b0);
-  localparam logic [256*11-1:0] SINE = build_quarter(1'b1);
+  localparam logic [256*24-1:0] COSINE = build_quarter(1'b0);
+  localparam logic [256*24-1:0] SINE = build_quarter(1'b1);
 
   function automatic logic [15:0] step_code(input logic [1:0] ratio);
     case (ratio)
@@ -50,82 +120,198 @@ module rsmp_ramp
     endcase
   endfunction
 
-  // block boundary
-  logic        take;
-  logic [4:1]  prep;
-  logic [1:0]  take_ratio;
-  logic [15:0] take_slope;
-  logic [23:0] take_returns;
-  logic [15:0] stride_slope;
+  // Booth rows of value times digits, value and its negative given
+  function automatic logic [6*36-1:0] product_rows(input logic signed [14:0] value, input logic signed [14:0] minus,
+                                                   input logic [23:0] digits);
+    logic [6*36-1:0] rows;
+    logic [35:0]     single;
+    logic [35:0]     double;
+    logic [35:0]     single_minus;
+    logic [35:0]     double_minus;
 
-  assign take = map_valid && map_first;
+    single = 36'(value);
+    double = 36'(value) << 1;
+    single_minus = 36'(minus);
+    double_minus = 36'(minus) << 1;
+    for (int digit = 0; digit < 6; digit++) begin
+      rows[36*digit +: 36] = (({36{digits[4*digit]}} & single) | ({36{digits[4*digit+1]}} & double)
+                             | ({36{digits[4*digit+2]}} & single_minus) | ({36{digits[4*digit+3]}} & double_minus))
+                             << (2 * digit);
+    end
+    return rows;
+  endfunction
+
+  // stream control
+  logic [STAGES-1:0] stage_valid;
+  logic [STAGES-1:0] stage_first;
+  logic [STAGES-1:0] stage_last;
+  logic [4:0]        stage_index [STAGES];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      prep <= 4'd0;
-      take_ratio <= RATIO_4_3;
-      take_slope <= 16'd0;
-      take_returns <= 24'd0;
-      stride_slope <= 16'd0;
+      stage_valid <= '0;
+      stage_first <= '0;
+      stage_last <= '0;
+      for (int stage = 0; stage < STAGES; stage++) begin
+        stage_index[stage] <= 5'd0;
+      end
     end else begin
-      prep <= {prep[3:1], take};
-      if (take) begin
-        take_ratio <= map_ratio;
-        take_slope <= map_slope;
-        take_returns <= return_sum;
-        stride_slope <= 16'({9'd0, map_stride} * map_slope);
+      stage_valid <= {stage_valid[STAGES-2:0], map_valid};
+      stage_first <= {stage_first[STAGES-2:0], map_valid && map_first};
+      stage_last <= {stage_last[STAGES-2:0], map_valid && map_last};
+      stage_index[0] <= map_index;
+      for (int stage = 1; stage < STAGES; stage++) begin
+        stage_index[stage] <= stage_index[stage-1];
       end
     end
   end
 
-  // tau, carry and step
+  // input register
+  // The descriptor and the returns are taken every cycle and used only behind a first bin, so that
+  // map_first drives no wide enable.
+  logic [55:0] bins_in;
+  logic [1:0]  ratio_in;
+  logic [15:0] slope_in;
+  logic [6:0]  stride_in;
+  logic [23:0] returns_in;
+
+  always_ff @(posedge clk) begin
+    bins_in <= {map_data1, map_data0};
+    ratio_in <= map_ratio;
+    slope_in <= map_slope;
+    stride_in <= map_stride;
+    returns_in <= return_sum;
+  end
+
+  // tau in one carry-save sum of the stride partial products, the previous tau and the returns
   logic signed [15:0] tau;
   logic signed [24:0] phase_step;
-  logic        [15:0] factor;
-  logic        [16:0] lane_start;
-  logic signed [20:0] product [4];
-  logic signed [25:0] excess;
-  logic signed [25:0] product_upper;
-  logic signed [25:0] product_lower;
-  logic signed [23:0] step;
-  logic        [2:0]  carry;
-  logic signed [9:0]  carry_wide;
-  logic signed [33:0] step_wide;
+  logic        [1:0]  block_ratio;
+  logic [16*36-1:0]   tau_rows;
+  logic [71:0]        tau_sum;
 
-  assign carry_wide = -10'(excess >>> 16);
-  assign step_wide = 34'sd2047 - (34'(product_upper) <<< 8) - 34'(product_lower);
-
-  // the product with the step factor is formed from four short multipliers
-  always_ff @(posedge clk) begin
-    if (prep[1]) begin
-      phase_step <= 25'(signed'(take_slope)) + 25'(signed'(take_returns));
-      factor <= step_code(take_ratio);
+  always_comb begin
+    tau_rows = '0;
+    for (int bit_index = 0; bit_index < 7; bit_index++) begin
+      tau_rows[36*bit_index +: 16] = {16{stride_in[bit_index]}} & (slope_in << bit_index);
     end
-    if (prep[2]) begin
-      for (int part = 0; part < 4; part++) begin
-        product[part] <= tau * signed'({1'b0, factor[4*part +: 4]});
-      end
-      excess <= 26'(tau) - 26'(phase_step) + 26'sd32768;
-      lane_start <= 17'(tau) + 17'd64;
-    end
-    if (prep[3]) begin
-      product_upper <= (26'(product[3]) <<< 4) + 26'(product[2]);
-      product_lower <= (26'(product[1]) <<< 4) + 26'(product[0]);
-    end
+    tau_rows[36*7 +: 16] = tau;
+    tau_rows[36*8 +: 16] = returns_in[15:0];
+    tau_sum = reduce(tau_rows, 9);
   end
+
+  // carry-select final add
+  logic [8:0]  tau_low;
+  logic [7:0]  tau_high [2];
+  logic [15:0] tau_total;
+
+  assign tau_low = tau_sum[0 +: 8] + tau_sum[36 +: 8];
+  assign tau_high[0] = tau_sum[8 +: 8] + tau_sum[36+8 +: 8];
+  assign tau_high[1] = tau_sum[8 +: 8] + tau_sum[36+8 +: 8] + 8'd1;
+  assign tau_total = {tau_low[8] ? tau_high[1] : tau_high[0], tau_low[7:0]};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       tau <= 16'sd0;
-      step <= 24'sd0;
+    end else if (stage_first[0]) begin
+      tau <= signed'(tau_total);
+    end
+  end
+
+  // the carry is needed only with the first rotated bin, so its adders each get a cycle
+  logic signed [15:0] block_slope;
+  logic signed [23:0] block_returns;
+
+  always_ff @(posedge clk) begin
+    if (stage_first[0]) begin
+      block_slope <= slope_in;
+      block_returns <= returns_in;
+      block_ratio <= ratio_in;
+    end
+    if (stage_first[1]) begin
+      phase_step <= 25'(block_slope) + 25'(block_returns);
+    end
+  end
+
+  // step = -rnd(tau * R_K, 12), the product kept in carry-save form for one cycle
+  logic [15:0]        factor;
+  logic [16*36-1:0]   step_rows;
+  logic [71:0]        step_sum;
+  logic [35:0]        product_sum;
+  logic [35:0]        product_carry;
+  logic signed [25:0] excess;
+
+  assign factor = step_code(block_ratio);
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      step_rows[36*bit_index +: 36] = {36{factor[bit_index]}} & (36'(tau) << bit_index);
+    end
+    step_sum = reduce(step_rows, 16);
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_first[1]) begin
+      product_sum <= step_sum[0 +: 36];
+      product_carry <= step_sum[36 +: 36];
+    end
+    if (stage_first[2]) begin
+      excess <= 26'(tau) - 26'(phase_step) + 26'sd32768;
+    end
+  end
+
+  // -rnd(P, 12) = (2047 - P) >> 12, and -P = ~sum + ~carry + 2
+  logic [71:0] step_pair;
+  logic [35:0] step_wide;
+  logic [23:0] step;
+
+  assign step_pair = compress(~product_sum, ~product_carry, 36'd2049);
+  assign step_wide = step_pair[0 +: 36] + step_pair[36 +: 36];
+
+  always_ff @(posedge clk) begin
+    if (stage_first[2]) begin
+      step <= step_wide[12 +: 24];
+    end
+  end
+
+  // phase accumulators, offset by half a table step so that the index needs no rounding adder
+  logic [23:0] phase [2];
+  logic [16:0] lane_start;
+
+  assign lane_start = 17'(tau) + 17'd64;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [12:0] low;
+      logic [11:0] high [2];
+
+      // carry-select
+      low = {1'b0, phase[lane][11:0]} + {1'b0, step[11:0]};
+      high[0] = phase[lane][23:12] + step[23:12];
+      high[1] = phase[lane][23:12] + step[23:12] + 12'd1;
+      if (stage_valid[2]) begin
+        if (stage_first[2]) begin
+          phase[lane] <= (lane == 0) ? 24'h002000 : {lane_start, 7'd0};
+        end else begin
+          phase[lane] <= {low[12] ? high[1] : high[0], low[11:0]};
+        end
+      end
+    end
+  end
+
+  // carry
+  logic        [2:0] carry;
+  logic signed [9:0] carry_wide;
+
+  assign carry_wide = -10'(excess >>> 16);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       carry <= 3'd0;
       phase_clipped <= 1'b0;
     end else begin
       phase_clipped <= 1'b0;
-      if (prep[1]) begin
-        tau <= tau + signed'(stride_slope) + signed'(take_returns[15:0]);
-      end
-      if (prep[3]) begin
+      if (stage_first[3]) begin
         if (carry_wide > 10'sd3) begin
           carry <= 3'd3;
           phase_clipped <= 1'b1;
@@ -136,164 +322,116 @@ module rsmp_ramp
           carry <= 3'(carry_wide);
         end
       end
-      if (prep[4]) begin
-        step <= 24'(step_wide >>> 12);
-      end
-    end
-  end
-
-  // stream control
-  logic [STAGES:1] stage_valid;
-  logic [STAGES:1] stage_first;
-  logic [STAGES:1] stage_last;
-  logic [4:0]      stage_index [1:STAGES];
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      stage_valid <= '0;
-      stage_first <= '0;
-      stage_last <= '0;
-      for (int stage = 1; stage <= STAGES; stage++) begin
-        stage_index[stage] <= 5'd0;
-      end
-    end else begin
-      stage_valid <= {stage_valid[STAGES-1:1], map_valid};
-      stage_first <= {stage_first[STAGES-1:1], map_valid && map_first};
-      stage_last <= {stage_last[STAGES-1:1], map_valid && map_last};
-      stage_index[1] <= map_index;
-      for (int stage = 2; stage <= STAGES; stage++) begin
-        stage_index[stage] <= stage_index[stage-1];
-      end
     end
   end
 
   // bin wait line
-  logic [55:0] waiting [1:WAIT_STAGES];
+  logic [55:0] waiting [1:3];
 
   always_ff @(posedge clk) begin
-    if (map_valid) begin
-      waiting[1] <= {map_data1, map_data0};
+    if (stage_valid[0]) begin
+      waiting[1] <= bins_in;
     end
-    for (int stage = 2; stage <= WAIT_STAGES; stage++) begin
+    for (int stage = 2; stage <= 3; stage++) begin
       if (stage_valid[stage-1]) begin
         waiting[stage] <= waiting[stage-1];
       end
     end
   end
 
-  // phase accumulators, offset by half a table step so that the index needs no rounding adder
-  logic [23:0] phase [2];
-
-  always_ff @(posedge clk) begin
-    if (stage_first[WAIT_STAGES-1]) begin
-      phase[0] <= 24'h002000;
-      phase[1] <= {lane_start, 7'd0};
-    end else if (stage_valid[WAIT_STAGES-1]) begin
-      phase[0] <= phase[0] + 24'(step);
-      phase[1] <= phase[1] + 24'(step);
-    end
-  end
-
-  // lookup and rotation by whole quadrants
-  logic        [10:0] cosine [2];
-  logic        [10:0] sine [2];
-  logic signed [14:0] turned_i [2];
-  logic signed [14:0] turned_q [2];
+  // lookup, whole quadrants by exchange and negation of the digits
+  logic        [23:0] cosine [2];
+  logic        [23:0] sine [2];
+  logic signed [14:0] bin_i [2];
+  logic signed [14:0] bin_q [2];
+  logic signed [14:0] minus_i [2];
+  logic signed [14:0] minus_q [2];
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      logic signed [14:0] bin_i;
-      logic signed [14:0] bin_q;
+      logic [23:0]        cosine_entry;
+      logic [23:0]        sine_entry;
+      logic signed [14:0] value_i;
+      logic signed [14:0] value_q;
 
-      bin_i = 15'(signed'(waiting[WAIT_STAGES][28*lane +: 14]));
-      bin_q = 15'(signed'(waiting[WAIT_STAGES][28*lane + 14 +: 14]));
-      if (stage_valid[WAIT_STAGES]) begin
-        cosine[lane] <= COSINE[11*phase[lane][21:14] +: 11];
-        sine[lane] <= SINE[11*phase[lane][21:14] +: 11];
+      cosine_entry = COSINE[24*phase[lane][21:14] +: 24];
+      sine_entry = SINE[24*phase[lane][21:14] +: 24];
+      value_i = 15'(signed'(waiting[3][28*lane +: 14]));
+      value_q = 15'(signed'(waiting[3][28*lane + 14 +: 14]));
+      if (stage_valid[3]) begin
         case (phase[lane][23:22])
           2'd0: begin
-            turned_i[lane] <= bin_i;
-            turned_q[lane] <= bin_q;
+            cosine[lane] <= cosine_entry;
+            sine[lane] <= sine_entry;
           end
           2'd1: begin
-            turned_i[lane] <= -bin_q;
-            turned_q[lane] <= bin_i;
+            cosine[lane] <= negate(sine_entry);
+            sine[lane] <= cosine_entry;
           end
           2'd2: begin
-            turned_i[lane] <= -bin_i;
-            turned_q[lane] <= -bin_q;
+            cosine[lane] <= negate(cosine_entry);
+            sine[lane] <= negate(sine_entry);
           end
           default: begin
-            turned_i[lane] <= bin_q;
-            turned_q[lane] <= -bin_i;
+            cosine[lane] <= sine_entry;
+            sine[lane] <= negate(cosine_entry);
           end
         endcase
+        bin_i[lane] <= value_i;
+        bin_q[lane] <= value_q;
+        minus_i[lane] <= -value_i;
+        minus_q[lane] <= -value_q;
       end
     end
   end
 
-  // complex multiply, the table value split in two so that each product is short
-  logic signed [20:0] i_cos_high [2];
-  logic signed [20:0] i_cos_low [2];
-  logic signed [20:0] q_sin_high [2];
-  logic signed [20:0] q_sin_low [2];
-  logic signed [20:0] i_sin_high [2];
-  logic signed [20:0] i_sin_low [2];
-  logic signed [20:0] q_cos_high [2];
-  logic signed [20:0] q_cos_low [2];
+  // partial products of the complex multiply and the rounding constant, reduced to carry-save pairs
+  logic [25:0] real_sum [2];
+  logic [25:0] real_carry [2];
+  logic [25:0] imag_sum [2];
+  logic [25:0] imag_carry [2];
 
   always_ff @(posedge clk) begin
-    if (stage_valid[WAIT_STAGES+1]) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        i_cos_high[lane] <= turned_i[lane] * signed'({1'b0, cosine[lane][10:6]});
-        i_cos_low[lane] <= turned_i[lane] * signed'({1'b0, cosine[lane][5:0]});
-        q_sin_high[lane] <= turned_q[lane] * signed'({1'b0, sine[lane][10:6]});
-        q_sin_low[lane] <= turned_q[lane] * signed'({1'b0, sine[lane][5:0]});
-        i_sin_high[lane] <= turned_i[lane] * signed'({1'b0, sine[lane][10:6]});
-        i_sin_low[lane] <= turned_i[lane] * signed'({1'b0, sine[lane][5:0]});
-        q_cos_high[lane] <= turned_q[lane] * signed'({1'b0, cosine[lane][10:6]});
-        q_cos_low[lane] <= turned_q[lane] * signed'({1'b0, cosine[lane][5:0]});
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [16*36-1:0] real_rows;
+      logic [16*36-1:0] imag_rows;
+      logic [71:0]      real_pair;
+      logic [71:0]      imag_pair;
+
+      real_rows = '0;
+      imag_rows = '0;
+      real_rows[0 +: 6*36] = product_rows(bin_i[lane], minus_i[lane], cosine[lane]);
+      real_rows[6*36 +: 6*36] = product_rows(bin_q[lane], minus_q[lane], negate(sine[lane]));
+      real_rows[12*36 +: 36] = 36'd1024;
+      imag_rows[0 +: 6*36] = product_rows(bin_i[lane], minus_i[lane], sine[lane]);
+      imag_rows[6*36 +: 6*36] = product_rows(bin_q[lane], minus_q[lane], cosine[lane]);
+      imag_rows[12*36 +: 36] = 36'd1024;
+      real_pair = reduce(real_rows, 13);
+      imag_pair = reduce(imag_rows, 13);
+      if (stage_valid[4]) begin
+        real_sum[lane] <= real_pair[0 +: 26];
+        real_carry[lane] <= real_pair[36 +: 26];
+        imag_sum[lane] <= imag_pair[0 +: 26];
+        imag_carry[lane] <= imag_pair[36 +: 26];
       end
     end
   end
 
-  // partial sums, high and low halves of the table value kept apart
-  logic signed [21:0] high_i [2];
-  logic signed [21:0] low_i [2];
-  logic signed [21:0] high_q [2];
-  logic signed [21:0] low_q [2];
+  // final sum and saturation, the sum being within 26 bits
+  function automatic logic [13:0] round_saturate(input logic [25:0] sum, input logic [25:0] carries);
+    logic [25:0] wide;
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[WAIT_STAGES+2]) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        high_i[lane] <= 22'(i_cos_high[lane]) - 22'(q_sin_high[lane]);
-        low_i[lane] <= 22'(i_cos_low[lane]) - 22'(q_sin_low[lane]) + 22'sd1024;
-        high_q[lane] <= 22'(i_sin_high[lane]) + 22'(q_cos_high[lane]);
-        low_q[lane] <= 22'(i_sin_low[lane]) + 22'(q_cos_low[lane]) + 22'sd1024;
-      end
+    wide = sum + carries;
+    if (wide[25] != wide[24]) begin
+      return {wide[25], {13{!wide[25]}}};
     end
-  end
-
-  function automatic logic [13:0] round_saturate(input logic signed [21:0] high, input logic signed [21:0] low);
-    logic signed [28:0] wide;
-    logic signed [17:0] value;
-
-    wide = (29'(high) <<< 6) + 29'(low);
-    value = 18'(wide >>> 11);
-    if (value > 18'sd8191) begin
-      return 14'h1fff;
-    end
-    if (value < -18'sd8192) begin
-      return 14'h2000;
-    end
-    return value[13:0];
+    return wide[24:11];
   endfunction
 
-  // rotated stream
   always_ff @(posedge clk) begin
-    if (stage_valid[STAGES-1]) begin
-      rot_data0 <= {round_saturate(high_q[0], low_q[0]), round_saturate(high_i[0], low_i[0])};
-      rot_data1 <= {round_saturate(high_q[1], low_q[1]), round_saturate(high_i[1], low_i[1])};
+    if (stage_valid[5]) begin
+      rot_data0 <= {round_saturate(imag_sum[0], imag_carry[0]), round_saturate(real_sum[0], real_carry[0])};
+      rot_data1 <= {round_saturate(imag_sum[1], imag_carry[1]), round_saturate(real_sum[1], real_carry[1])};
     end
   end
 
@@ -301,16 +439,16 @@ module rsmp_ramp
     if (!reset_n) begin
       rot_ratio <= RATIO_4_3;
       rot_carry <= 3'd0;
-    end else if (stage_first[STAGES-1]) begin
-      rot_ratio <= take_ratio;
+    end else if (stage_first[5]) begin
+      rot_ratio <= block_ratio;
       rot_carry <= carry;
     end
   end
 
-  assign rot_valid = stage_valid[STAGES];
-  assign rot_first = stage_first[STAGES];
-  assign rot_last = stage_last[STAGES];
-  assign rot_index = stage_index[STAGES];
+  assign rot_valid = stage_valid[STAGES-1];
+  assign rot_first = stage_first[STAGES-1];
+  assign rot_last = stage_last[STAGES-1];
+  assign rot_index = stage_index[STAGES-1];
 
   assign busy = |stage_valid;
 

@@ -7,6 +7,7 @@ module rsmp_sdf_radix2 #(
 ) (
   input  logic clk,
   input  logic reset_n,
+  input  logic [1:0] block_ratio,
   input  logic [9:0] in_tag,
   input  logic [1:0][2*DATA_BITS-1:0] in_data,
   output logic [9:0] out_tag,
@@ -15,7 +16,7 @@ module rsmp_sdf_radix2 #(
 
   import rsmp_tables_pkg::*;
 
-  // tag: {ratio[1:0], index[4:0], last, first, valid}, lane 1 runs one cycle behind lane 0
+  // tag: {ratio[1:0], index[4:0], last, first, valid}, lane 1 runs two cycles behind lane 0
   localparam int DELAY = LENGTH / 2;
   localparam bit SHARED = DELAY > 1;
   localparam int WIDE_BITS = DATA_BITS + 1;
@@ -55,12 +56,22 @@ module rsmp_sdf_radix2 #(
 
   localparam logic [32*39-1:0] TWIDDLES = build_table();
 
-  // stage bypass
-  logic bypass_word;
+  // stage bypass, held per block because the engine drains before the ratio changes;
+  // code 3 counts as active so that a stage used by every ratio has no select at all
+  logic [3:0] active_ratios;
+  logic bypass_stage;
   logic [9:0] core_tag;
 
-  assign bypass_word = in_tag[0] && !ACTIVE[in_tag[9:8]];
-  assign core_tag = {in_tag[9:1], in_tag[0] && !bypass_word};
+  assign active_ratios = {1'b1, ACTIVE};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      bypass_stage <= 1'b0;
+    else
+      bypass_stage <= !active_ratios[block_ratio];
+  end
+
+  assign core_tag = {in_tag[9:1], in_tag[0] && !bypass_stage};
 
   // tag line, element i holds the tag of the input i cycles ago
   logic [9:0] tag_line [DELAY+2:1];
@@ -83,42 +94,26 @@ module rsmp_sdf_radix2 #(
   assign compute = core_tag[0] && (32'(input_offset) >= DELAY);
 
   logic compute_late;
-  logic bypass_late;
+  logic compute_twice;
+  logic compute_thrice;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       compute_late <= 1'b0;
-      bypass_late <= 1'b0;
+      compute_twice <= 1'b0;
+      compute_thrice <= 1'b0;
     end else begin
       compute_late <= compute;
-      bypass_late <= bypass_word;
+      compute_twice <= compute_late;
+      compute_thrice <= compute_twice;
     end
   end
 
-  logic [1:0] lane_bypass;
-
-  assign lane_bypass = {bypass_late, bypass_word};
-
-  // twiddle of the word at the tap next cycle
-  logic [38:0] tap_entry [1:0];
-  logic [4:0] lookup_index;
-
-  if (DELAY > 1) begin : g_lookup_line
-    assign lookup_index = tag_line[DELAY-1][7:3];
-  end else begin : g_lookup_input
-    assign lookup_index = core_tag[7:3];
-  end
-
-  always_ff @(posedge clk) begin
-    tap_entry[0] <= TWIDDLES[lookup_index*39 +: 39];
-    tap_entry[1] <= tap_entry[0];
-  end
-
   if (!SHARED) begin : g_lanes
-    // length 2 has no twiddle, the multipliers only round
+    // length 2 has no twiddle, so each lane only rounds
     logic [1:0] lane_compute;
 
-    assign lane_compute = {compute_late, compute};
+    assign lane_compute = {compute_twice, compute};
 
     for (genvar lane = 0; lane < 2; lane++) begin : g_lane
       logic signed [DATA_BITS-1:0] x_i;
@@ -157,36 +152,15 @@ module rsmp_sdf_radix2 #(
       // sum leaves now, the stored difference leaves from the tap
       assign bypass_data = lane_compute[lane] ? {sum_q, sum_i} : delay_line[DELAY-1];
 
-      // I + Q of the word reaching the tap, for the three-product multiplier
-      logic [WIDE_BITS:0] tap_sum;
+      // round and saturate
+      logic [2*WIDE_BITS-1:0] held;
 
-      if (DELAY > 1) begin : g_tap_sum
-        always_ff @(posedge clk) begin
-          tap_sum <= (WIDE_BITS+1)'(signed'(delay_line[DELAY-2][WIDE_BITS-1:0]))
-                   + (WIDE_BITS+1)'(signed'(delay_line[DELAY-2][2*WIDE_BITS-1:WIDE_BITS]));
-        end
-      end else begin : g_no_tap_sum
-        assign tap_sum = '0;
+      always_ff @(posedge clk) begin
+        held <= bypass_data;
+        result <= {round_plain(held[2*WIDE_BITS-1:WIDE_BITS]), round_plain(held[WIDE_BITS-1:0])};
       end
 
-      rsmp_complex_multiply #(
-        .DATA_BITS(WIDE_BITS),
-        .SHIFT(SHIFT),
-        .OUT_BITS(DATA_BITS)
-      ) u_multiply (
-        .clk(clk),
-        .data(delay_line[DELAY-1]),
-        .data_sum(tap_sum),
-        .factors(tap_entry[lane][37:0]),
-        .bypass(lane_compute[lane] || tap_entry[lane][38]),
-        .bypass_data(bypass_data),
-        .external_load(1'b0),
-        .external_data('0),
-        .rounded(),
-        .result(result)
-      );
-
-      assign out_data[lane] = lane_bypass[lane] ? in_data[lane] : result;
+      assign out_data[lane] = bypass_stage ? in_data[lane] : result;
     end
   end else begin : g_shared
     // lane 0 twiddles the difference before it is stored and lane 1 after, so one
@@ -201,13 +175,11 @@ module rsmp_sdf_radix2 #(
     assign x1_i = in_data[1][DATA_BITS-1:0];
     assign x1_q = in_data[1][2*DATA_BITS-1:DATA_BITS];
 
-    logic compute_twice;
+    // twiddle of the lane 1 word two cycles before it reaches the tap
+    logic [38:0] tap_entry;
 
     always_ff @(posedge clk) begin
-      if (!reset_n)
-        compute_twice <= 1'b0;
-      else
-        compute_twice <= compute_late;
+      tap_entry <= TWIDDLES[tag_line[DELAY-1][7:3]*39 +: 39];
     end
 
     // lane 0 butterfly
@@ -228,15 +200,24 @@ module rsmp_sdf_radix2 #(
       early_sum_q <= WIDE_BITS'(early_tap_q) + WIDE_BITS'(x0_q);
     end
 
-    // the twiddled difference takes the place of the input stored two cycles before
+    // the twiddled difference takes the place of the input stored three cycles
+    // before, or goes straight to the output register at length 4
     logic [2*DATA_BITS-1:0] early_chain [DELAY:0];
 
-    always_ff @(posedge clk) begin
-      early_chain[0] <= in_data[0];
-      for (int i = 1; i <= DELAY; i++)
-        early_chain[i] <= early_chain[i-1];
-      if (compute_twice)
-        early_chain[2] <= rounded;
+    if (DELAY > 2) begin : g_write_back
+      always_ff @(posedge clk) begin
+        early_chain[0] <= in_data[0];
+        for (int i = 1; i <= DELAY; i++)
+          early_chain[i] <= early_chain[i-1];
+        if (compute_thrice)
+          early_chain[3] <= rounded;
+      end
+    end else begin : g_no_write_back
+      always_ff @(posedge clk) begin
+        early_chain[0] <= in_data[0];
+        for (int i = 1; i <= DELAY; i++)
+          early_chain[i] <= early_chain[i-1];
+      end
     end
 
     for (genvar i = 0; i < DELAY; i++) begin : g_early_line
@@ -248,23 +229,29 @@ module rsmp_sdf_radix2 #(
     always_ff @(posedge clk) begin
       if (compute_late)
         early_out <= {round_plain(early_sum_q), round_plain(early_sum_i)};
+      else if (DELAY == 2 && compute_thrice)
+        early_out <= rounded;
       else
         early_out <= early_held;
     end
 
-    // lane 1 butterfly
+    // lane 1 butterfly, its second half-group is marked by compute_twice
     logic [2*WIDE_BITS-1:0] late_line [DELAY-1:0];
     logic signed [WIDE_BITS-1:0] late_tap_i;
     logic signed [WIDE_BITS-1:0] late_tap_q;
+    logic signed [WIDE_BITS-1:0] late_difference_i;
+    logic signed [WIDE_BITS-1:0] late_difference_q;
     logic signed [WIDE_BITS-1:0] late_sum_i;
     logic signed [WIDE_BITS-1:0] late_sum_q;
 
     assign late_tap_i = late_line[DELAY-1][WIDE_BITS-1:0];
     assign late_tap_q = late_line[DELAY-1][2*WIDE_BITS-1:WIDE_BITS];
+    assign late_difference_i = late_tap_i - WIDE_BITS'(x1_i);
+    assign late_difference_q = late_tap_q - WIDE_BITS'(x1_q);
 
     always_ff @(posedge clk) begin
-      if (compute_late)
-        late_line[0] <= {late_tap_q - WIDE_BITS'(x1_q), late_tap_i - WIDE_BITS'(x1_i)};
+      if (compute_twice)
+        late_line[0] <= {late_difference_q, late_difference_i};
       else
         late_line[0] <= {WIDE_BITS'(x1_q), WIDE_BITS'(x1_i)};
       for (int i = 1; i < DELAY; i++)
@@ -273,8 +260,22 @@ module rsmp_sdf_radix2 #(
       late_sum_q <= late_tap_q + WIDE_BITS'(x1_q);
     end
 
-    // shared multiplier input, selected a cycle ahead: the lane 0 difference,
-    // or the lane 1 word that reaches the tap next cycle
+    // lane 1 word that reaches the tap two cycles later; at length 4 it is the
+    // difference being stored
+    logic [2*WIDE_BITS-1:0] late_ahead;
+    logic [WIDE_BITS:0] late_ahead_sum;
+
+    if (DELAY > 2) begin : g_ahead_line
+      assign late_ahead = late_line[DELAY-3];
+      assign late_ahead_sum = (WIDE_BITS+1)'(signed'(late_line[DELAY-3][WIDE_BITS-1:0]))
+                            + (WIDE_BITS+1)'(signed'(late_line[DELAY-3][2*WIDE_BITS-1:WIDE_BITS]));
+    end else begin : g_ahead_input
+      assign late_ahead = {late_difference_q, late_difference_i};
+      assign late_ahead_sum = (WIDE_BITS+1)'(late_tap_i) + (WIDE_BITS+1)'(late_tap_q)
+                            - (WIDE_BITS+1)'(x1_i) - (WIDE_BITS+1)'(x1_q);
+    end
+
+    // shared multiplier input: the lane 0 difference, or the lane 1 word ahead
     logic [2*WIDE_BITS-1:0] shared_data;
     logic [WIDE_BITS:0] shared_sum;
     logic [38:0] shared_entry;
@@ -287,10 +288,9 @@ module rsmp_sdf_radix2 #(
                     - (WIDE_BITS+1)'(x0_i) - (WIDE_BITS+1)'(x0_q);
         shared_entry <= TWIDDLES[core_tag[7:3]*39 +: 39];
       end else begin
-        shared_data <= late_line[DELAY-2];
-        shared_sum <= (WIDE_BITS+1)'(signed'(late_line[DELAY-2][WIDE_BITS-1:0]))
-                    + (WIDE_BITS+1)'(signed'(late_line[DELAY-2][2*WIDE_BITS-1:WIDE_BITS]));
-        shared_entry <= tap_entry[0];
+        shared_data <= late_ahead;
+        shared_sum <= late_ahead_sum;
+        shared_entry <= tap_entry;
       end
     end
 
@@ -305,16 +305,16 @@ module rsmp_sdf_radix2 #(
       .factors(shared_entry[37:0]),
       .bypass(shared_entry[38]),
       .bypass_data(shared_data),
-      .external_load(compute_twice),
+      .external_load(compute_thrice),
       .external_data({round_plain(late_sum_q), round_plain(late_sum_i)}),
       .rounded(rounded),
       .result(result)
     );
 
-    assign out_data[0] = lane_bypass[0] ? in_data[0] : early_out;
-    assign out_data[1] = lane_bypass[1] ? in_data[1] : result;
+    assign out_data[0] = bypass_stage ? in_data[0] : early_out;
+    assign out_data[1] = bypass_stage ? in_data[1] : result;
   end
 
-  assign out_tag = bypass_word ? in_tag : tag_line[DELAY+2];
+  assign out_tag = bypass_stage ? in_tag : tag_line[DELAY+2];
 
 endmodule

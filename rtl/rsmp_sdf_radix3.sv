@@ -7,6 +7,7 @@ module rsmp_sdf_radix3 #(
 ) (
   input  logic clk,
   input  logic reset_n,
+  input  logic [1:0] block_ratio,
   input  logic [9:0] in_tag,
   input  logic [1:0][2*DATA_BITS-1:0] in_data,
   output logic [9:0] out_tag,
@@ -15,7 +16,7 @@ module rsmp_sdf_radix3 #(
 
   import rsmp_tables_pkg::*;
 
-  // tag: {ratio[1:0], index[4:0], last, first, valid}, lane 1 runs one cycle behind lane 0
+  // tag: {ratio[1:0], index[4:0], last, first, valid}, lane 1 runs two cycles behind lane 0
   localparam int SPAN = LENGTH / 3;
   localparam bit FEEDBACK = SPAN >= 3;
   localparam int LATENCY = FEEDBACK ? 2 * SPAN + 2 : 2 * SPAN + 4;
@@ -57,12 +58,22 @@ module rsmp_sdf_radix3 #(
 
   localparam logic [32*39-1:0] TWIDDLES = build_table();
 
-  // stage bypass
-  logic bypass_word;
+  // stage bypass, held per block because the engine drains before the ratio changes;
+  // code 3 counts as active so that a stage used by every ratio has no select at all
+  logic [3:0] active_ratios;
+  logic bypass_stage;
   logic [9:0] core_tag;
 
-  assign bypass_word = in_tag[0] && !ACTIVE[in_tag[9:8]];
-  assign core_tag = {in_tag[9:1], in_tag[0] && !bypass_word};
+  assign active_ratios = {1'b1, ACTIVE};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      bypass_stage <= 1'b0;
+    else
+      bypass_stage <= !active_ratios[block_ratio];
+  end
+
+  assign core_tag = {in_tag[9:1], in_tag[0] && !bypass_stage};
 
   // tag line, element i holds the tag of the input i cycles ago
   logic [9:0] tag_line [LATENCY:1];
@@ -84,24 +95,19 @@ module rsmp_sdf_radix3 #(
   assign input_offset = 5'(32'(core_tag[7:3]) % LENGTH);
   assign compute = core_tag[0] && (32'(input_offset) >= 2 * SPAN);
 
-  logic [3:1] compute_line;
-  logic bypass_late;
+  // element i is compute delayed by i cycles, lane 1 uses it two cycles later
+  logic [4:1] compute_line;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n)
       compute_line <= '0;
-      bypass_late <= 1'b0;
-    end else begin
-      compute_line <= {compute_line[2:1], compute};
-      bypass_late <= bypass_word;
-    end
+    else
+      compute_line <= {compute_line[3:1], compute};
   end
 
-  logic [1:0] lane_bypass;
-
-  assign lane_bypass = {bypass_late, bypass_word};
-
-  // butterfly: t, z0 and d, then v = rnd(d * 3547, 11), then z1 and z2
+  // butterfly: t, z0 and d, then d * 3547 + 1024 in two parts, then z1 and z2
+  // with v = rnd(d * 3547, 11) folded into one sum each:
+  // t + v = (2^11 t + s) >> 11 and t - v = (2^11 t - s + 2047) >> 11
   logic [1:0][2*DATA_BITS-1:0] a0;
   logic [1:0][2*DATA_BITS-1:0] a1;
   logic [1:0][2*Z_BITS-1:0] z0;
@@ -121,12 +127,12 @@ module rsmp_sdf_radix3 #(
     logic signed [Z_BITS-1:0] z0_q;
     logic signed [DATA_BITS:0] d_i;
     logic signed [DATA_BITS:0] d_q;
-    logic signed [SCALED_BITS-1:0] scaled_i;
-    logic signed [SCALED_BITS-1:0] scaled_q;
+    logic signed [SCALED_BITS-1:0] scaled_high_i;
+    logic signed [SCALED_BITS-1:0] scaled_high_q;
+    logic signed [SCALED_BITS-1:0] scaled_low_i;
+    logic signed [SCALED_BITS-1:0] scaled_low_q;
     logic signed [T_BITS-1:0] t_held_i;
     logic signed [T_BITS-1:0] t_held_q;
-    logic signed [T_BITS-1:0] v_i;
-    logic signed [T_BITS-1:0] v_q;
 
     assign x_i = in_data[lane][DATA_BITS-1:0];
     assign x_q = in_data[lane][2*DATA_BITS-1:DATA_BITS];
@@ -144,82 +150,112 @@ module rsmp_sdf_radix3 #(
       d_q <= (DATA_BITS+1)'(a1_q) - (DATA_BITS+1)'(x_q);
     end
 
-    assign scaled_i = SCALED_BITS'(d_i) * 3547 + 1024;
-    assign scaled_q = SCALED_BITS'(d_q) * 3547 + 1024;
-
+    // 3547 = 4096 - 512 - 32 - 4 - 1
     always_ff @(posedge clk) begin
       t_held_i <= t_i;
       t_held_q <= t_q;
-      v_i <= T_BITS'(scaled_i >>> 11);
-      v_q <= T_BITS'(scaled_q >>> 11);
+      scaled_high_i <= (SCALED_BITS'(d_i) <<< 12) - (SCALED_BITS'(d_i) <<< 9) - (SCALED_BITS'(d_i) <<< 5);
+      scaled_high_q <= (SCALED_BITS'(d_q) <<< 12) - (SCALED_BITS'(d_q) <<< 9) - (SCALED_BITS'(d_q) <<< 5);
+      scaled_low_i <= SCALED_BITS'(1024) - (SCALED_BITS'(d_i) <<< 2) - SCALED_BITS'(d_i);
+      scaled_low_q <= SCALED_BITS'(1024) - (SCALED_BITS'(d_q) <<< 2) - SCALED_BITS'(d_q);
     end
+
+    logic signed [SCALED_BITS:0] i_plus;
+    logic signed [SCALED_BITS:0] i_minus;
+    logic signed [SCALED_BITS:0] q_plus;
+    logic signed [SCALED_BITS:0] q_minus;
+
+    assign i_plus = ((SCALED_BITS+1)'(t_held_i) <<< 11) + (SCALED_BITS+1)'(scaled_high_q) + (SCALED_BITS+1)'(scaled_low_q);
+    assign i_minus = ((SCALED_BITS+1)'(t_held_i) <<< 11) - (SCALED_BITS+1)'(scaled_high_q) - (SCALED_BITS+1)'(scaled_low_q)
+                   + (SCALED_BITS+1)'(2047);
+    assign q_plus = ((SCALED_BITS+1)'(t_held_q) <<< 11) + (SCALED_BITS+1)'(scaled_high_i) + (SCALED_BITS+1)'(scaled_low_i);
+    assign q_minus = ((SCALED_BITS+1)'(t_held_q) <<< 11) - (SCALED_BITS+1)'(scaled_high_i) - (SCALED_BITS+1)'(scaled_low_i)
+                   + (SCALED_BITS+1)'(2047);
 
     assign z0[lane] = {z0_q, z0_i};
 
     // z1 = t - j*v and z2 = t + j*v forward, swapped inverse
     if (INVERSE) begin : g_inverse
-      assign z1[lane] = {Z_BITS'(t_held_q) + Z_BITS'(v_i), Z_BITS'(t_held_i) - Z_BITS'(v_q)};
-      assign z2[lane] = {Z_BITS'(t_held_q) - Z_BITS'(v_i), Z_BITS'(t_held_i) + Z_BITS'(v_q)};
+      assign z1[lane] = {Z_BITS'(q_plus >>> 11), Z_BITS'(i_minus >>> 11)};
+      assign z2[lane] = {Z_BITS'(q_minus >>> 11), Z_BITS'(i_plus >>> 11)};
     end else begin : g_forward
-      assign z1[lane] = {Z_BITS'(t_held_q) - Z_BITS'(v_i), Z_BITS'(t_held_i) + Z_BITS'(v_q)};
-      assign z2[lane] = {Z_BITS'(t_held_q) + Z_BITS'(v_i), Z_BITS'(t_held_i) - Z_BITS'(v_q)};
+      assign z1[lane] = {Z_BITS'(q_minus >>> 11), Z_BITS'(i_plus >>> 11)};
+      assign z2[lane] = {Z_BITS'(q_plus >>> 11), Z_BITS'(i_minus >>> 11)};
     end
   end
 
   if (FEEDBACK) begin : g_feedback
-    logic [38:0] tap_entry [1:0];
+    // twiddles follow the words one place before the far tap
+    logic [38:0] tap_entry [2:0];
 
     always_ff @(posedge clk) begin
-      tap_entry[0] <= TWIDDLES[tag_line[2*SPAN-1][7:3]*39 +: 39];
+      tap_entry[0] <= TWIDDLES[tag_line[2*SPAN-2][7:3]*39 +: 39];
       tap_entry[1] <= tap_entry[0];
+      tap_entry[2] <= tap_entry[1];
     end
 
     for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-      // z2 and z1 replace the third and second points two cycles after they arrive
+      // z2 and z1 replace the third and second points three cycles after they arrive
       logic [2*Z_BITS-1:0] delay_line [2*SPAN-1:0];
+      logic [2*Z_BITS-1:0] z1_held;
+      logic [2*Z_BITS-1:0] z2_held;
+      logic replace;
       logic [2*DATA_BITS-1:0] result;
 
       assign a0[lane] = {delay_line[2*SPAN-1][Z_BITS+DATA_BITS-1:Z_BITS], delay_line[2*SPAN-1][DATA_BITS-1:0]};
       assign a1[lane] = {delay_line[SPAN-1][Z_BITS+DATA_BITS-1:Z_BITS], delay_line[SPAN-1][DATA_BITS-1:0]};
 
       always_ff @(posedge clk) begin
+        z1_held <= z1[lane];
+        z2_held <= z2[lane];
+      end
+
+      always_ff @(posedge clk) begin
+        if (!reset_n)
+          replace <= 1'b0;
+        else
+          replace <= compute_line[2*lane+2];
+      end
+
+      always_ff @(posedge clk) begin
         delay_line[0] <= {Z_BITS'(signed'(in_data[lane][2*DATA_BITS-1:DATA_BITS])),
                           Z_BITS'(signed'(in_data[lane][DATA_BITS-1:0]))};
         for (int i = 1; i < 2 * SPAN; i++)
           delay_line[i] <= delay_line[i-1];
-        if (compute_line[lane+2]) begin
-          delay_line[2] <= z2[lane];
-          delay_line[SPAN+2] <= z1[lane];
+        if (replace) begin
+          delay_line[3] <= z2_held;
+          delay_line[SPAN+3] <= z1_held;
         end
       end
 
-      // I + Q of the word reaching the far tap, for the three-product multiplier
+      // I + Q of the word two places before the far tap, for the three-product multiplier
       logic [Z_BITS:0] tap_sum;
 
       always_ff @(posedge clk) begin
-        tap_sum <= (Z_BITS+1)'(signed'(delay_line[2*SPAN-2][Z_BITS-1:0]))
-                 + (Z_BITS+1)'(signed'(delay_line[2*SPAN-2][2*Z_BITS-1:Z_BITS]));
+        tap_sum <= (Z_BITS+1)'(signed'(delay_line[2*SPAN-3][Z_BITS-1:0]))
+                 + (Z_BITS+1)'(signed'(delay_line[2*SPAN-3][2*Z_BITS-1:Z_BITS]));
       end
 
-      // z0 leaves through the output register, z1 and z2 through the multiplier
+      // z0 leaves through the output register, z1 and z2 through the multiplier,
+      // which starts one place early to cover its three cycles
       rsmp_complex_multiply #(
         .DATA_BITS(Z_BITS),
         .SHIFT(SHIFT),
         .OUT_BITS(DATA_BITS)
       ) u_multiply (
         .clk(clk),
-        .data(delay_line[2*SPAN-1]),
+        .data(delay_line[2*SPAN-2]),
         .data_sum(tap_sum),
-        .factors(tap_entry[lane][37:0]),
-        .bypass(tap_entry[lane][38]),
-        .bypass_data(delay_line[2*SPAN-1]),
-        .external_load(compute_line[lane+1]),
+        .factors(tap_entry[2*lane][37:0]),
+        .bypass(tap_entry[2*lane][38]),
+        .bypass_data(delay_line[2*SPAN-2]),
+        .external_load(compute_line[2*lane+1]),
         .external_data({round_plain(z0[lane][2*Z_BITS-1:Z_BITS]), round_plain(z0[lane][Z_BITS-1:0])}),
         .rounded(),
         .result(result)
       );
 
-      assign out_data[lane] = lane_bypass[lane] ? in_data[lane] : result;
+      assign out_data[lane] = bypass_stage ? in_data[lane] : result;
     end
   end else begin : g_short
     // length 3 has no twiddle: gather, compute, then serialize
@@ -246,7 +282,7 @@ module rsmp_sdf_radix3 #(
         if (!reset_n)
           load <= 1'b0;
         else
-          load <= compute_line[lane+2];
+          load <= compute_line[2*lane+2];
       end
 
       always_ff @(posedge clk) begin
@@ -259,10 +295,10 @@ module rsmp_sdf_radix3 #(
         end
       end
 
-      assign out_data[lane] = lane_bypass[lane] ? in_data[lane] : serial[0];
+      assign out_data[lane] = bypass_stage ? in_data[lane] : serial[0];
     end
   end
 
-  assign out_tag = bypass_word ? in_tag : tag_line[LATENCY];
+  assign out_tag = bypass_stage ? in_tag : tag_line[LATENCY];
 
 endmodule

@@ -207,6 +207,49 @@ foreach {unit master count facing place} $macro_rules {
 }
 verdict [expr {$row_overlaps == 0}] row_keepout "$row_overlaps rows run under a macro"
 
+# macros inside the core, apart from each other, on the manufacturing grid
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set illegal {}
+set grid [[ord::get_db_tech] getManufacturingGrid]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend illegal "[$inst getName] outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    lappend illegal "[$inst getName] off the manufacturing grid"
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set area [$other getBBox]
+    if {[$area xMax] > [$box xMin] && [$area xMin] < [$box xMax] && [$area yMax] > [$box yMin] && [$area yMin] < [$box yMax]} {
+      lappend illegal "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+verdict [expr {[llength $macros] > 0 && [llength $illegal] == 0}] macros_legal \
+  [expr {[llength $illegal] ? [join [lrange $illegal 0 3] {, }] : "[llength $macros] macros inside the core, on the grid, apart"}]
+
+# every supply pin on its net
+set open_supplies 0
+set first_open ""
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      incr open_supplies
+      if {$first_open eq ""} { set first_open "[$inst getName]/[[$iterm getMTerm] getName]" }
+    }
+  }
+}
+verdict [expr {$open_supplies == 0}] supplies \
+  [expr {$open_supplies ? "$open_supplies supply pins unconnected, first $first_open" : "every supply pin is on VDD or VSS"}]
+
 # scan chains: from each scan_in through flops, lockup latches and buffers to its scan_out
 proc clock_root {inst} {
   set net [[$inst findITerm CLK] getNet]

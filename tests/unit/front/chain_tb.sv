@@ -3,7 +3,7 @@
 module chain_tb;
   import rsmp_pkg::*;
 
-  localparam int RAMP_DELAY = 9;
+  localparam int RAMP_DELAY = 7;
 
   logic clk = 1'b0;
   logic reset_n = 1'b0;

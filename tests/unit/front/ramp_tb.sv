@@ -4,7 +4,7 @@ module ramp_tb;
   import rsmp_pkg::*;
 
   localparam int MAX_BLOCKS = 256;
-  localparam int RAMP_DELAY = 9;
+  localparam int RAMP_DELAY = 7;
 
   logic clk = 1'b0;
   logic reset_n = 1'b0;

@@ -52,7 +52,7 @@ testbench runs), `make bench-36` (the same at `BLOCK_POINTS` 36), `make synth`,
 | target | limit | result | from |
 | --- | --- | --- | --- |
 | clk_core setup at SS, placed | within -50 ps (first milestone) | see runs/runs.rst | place run in runs/ |
-| latency, clk_core cycles | at most 200 | 185 (ratio 4/3), 196 (carry of +3) | bench, commit of this README |
+| latency, clk_core cycles | at most 200 | 181 (ratio 4/3), 193 (carry of +3) | bench, commit of this README |
 | input rate at ratio 4/3, scaled | at least 1.5 | 1.125 x 48/36 = 1.5 | bench workload run |
 | output rate at ratio 4/3, scaled | at least 2.0 | 1.5 x 48/36 = 2.0 | bench workload run |
 | bench on RTL | every run passes | 12 of 12 | `signoff --only bench` |
