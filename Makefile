@@ -13,7 +13,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: ci model-check bench-36 signoff-function all synth floorplan place cts route timing block-points early check-floorplan check-floorplan-bad \
+.PHONY: picture ci model-check bench-36 signoff-function all synth floorplan place cts route timing block-points early check-floorplan check-floorplan-bad \
   signoff model bench clean
 
 all: place
@@ -39,6 +39,11 @@ block-points:
 	  awk '/cells$$/ && !done { print $$1 " cells"; done = 1 } /Chip area/ { print $$NF " um2" }' \
 	    $(WORK_HOME)/reports/asap7/rsmp/n$$points/synth_stat.txt | paste -sd ' '; \
 	done
+
+# picture of a stage's database, cells coloured by unit where their names keep it
+picture:
+	DESIGN=$(RESULTS)/$(STAGE).odb BOXES=$(WORK_HOME)/$(STAGE)_boxes.txt openroad -exit -no_splash scripts/layout_picture.tcl
+	$(PYTHON) scripts/layout_picture.py $(WORK_HOME)/$(STAGE)_boxes.txt $(WORK_HOME)/$(STAGE).png
 
 # checks on the placed design
 early:
