@@ -445,6 +445,9 @@
       axi_write(address, value, strobe, pick(0, 2), landed, completed);
       expect_read(address, staged_value(address), $sformatf("write of 0x%08h with wstrb %b", value, strobe));
     end
+    // apply and clear_status sit in byte 0, so a write without that byte must not set apply
+    axi_write(REG_CONTROL, 32'h0000_0003, 4'b1110, 0, landed, completed);
+    expect_read(REG_CONTROL, 32'h0, "apply written with byte 0 masked");
     reg_write(REG_RATIO, 32'h1);
     reg_write(REG_RATIO, 32'h3);
     expect_read(REG_RATIO, 32'h1, "a ratio write of 3");

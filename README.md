@@ -10,7 +10,7 @@ cycle. The block is implemented in ASAP7 at 1.0 GHz on clk_core, with clk_half
 (AXI4-Lite) and clk_qtr divided on the block, eight SRAM macros and a scan
 shift mode with eight chains.
 
-![placed layout](runs/place-latest.png)
+![placed layout, place-2](runs/place-2.png)
 
 The design is not signed off. It has been taken through global placement; the
 clock tree, routing, GDS and the sign-off run come next (see "Status").
