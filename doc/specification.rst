@@ -21,8 +21,12 @@ gives the function, the arithmetic, the schedule, the clocking and the floorplan
 Block parameters and rates
 --------------------------
 
-The block size N is the package constant ``BLOCK_POINTS`` (36 or 48). Every
-block carries N samples, of which the first 12 are the overlap with the line's
+The block size N is the package constant ``BLOCK_POINTS``, 48 as built. 36
+also synthesizes and runs the testbench (``make bench-36``, one run a listed
+miss). The two sizes synthesize to 128,221 and 128,624 cells (run synth-1). The
+rule of taking the size nearer 50,000 cells cannot separate a difference of
+0.3%, so the planned 48 is kept, because N = 36 needs 12.5% more slices for the
+same line rate. Every block carries N samples, of which the first 12 are the overlap with the line's
 preceding block, so each block brings N-12 new samples. The distributor sends
 every block whole, overlap included, so that a slice needs no history of its
 own and can take any block of the line.
@@ -577,10 +581,14 @@ clock tree, and none ends on a synchronizer stage.
 Floorplan
 ---------
 
-The first estimate is 50,000 cells of about 0.14 um2 (flops 0.29 to 0.35 um2
-with scan), 6,900 um2, plus 620 um2 of macros. At 54% starting utilization the
-core is about 13,900 um2, which at 2:3 width to height is about 96 x 144 um. The
-outline is set from the first synthesis.
+The plan's estimate was 50,000 cells of about 0.14 um2, 6,900 um2 with 620
+um2 of macros, which at 54% and 2:3 gave a core of about 96 x 144 um. The first
+synthesis gave about 128,000 cells and 16,400 um2 (runs synth-1 and place-3).
+Two thirds of the engines' cells are the twiddle multipliers that the exact
+per-stage arithmetic needs, and every flop is a DFFHQNx1 with an inverter behind
+it, since the one flop with a true output has no scan twin. At 54% and 2:3 the
+core is 142.5 x 213.6 um in a die of 146.9 x 218.1 um. The outline follows the
+synthesized area until RTL freeze and is then fixed in the flow configuration.
 
 - Pins: west ``smp_*`` centred on the framer macros with ``clk_core`` at
   mid-height among them, east ``eq_*`` and ``tph_*`` along the gearbox, south

@@ -2,7 +2,8 @@ Runs
 ====
 
 Every run of the flow on the whole design. Slack is at the slow corner with
-ideal clocks against the flow constraints as they stood after place-1; hold
+ideal clocks against the flow constraints as they stood after place-1 (the reset bound to
+eq_valid corrected); hold
 is the worst at the fast corner. Overflow is the placer's weighted routing
 congestion. Area is the cells' at synthesis, SRAMs included.
 
@@ -65,5 +66,17 @@ congestion. Area is the cells' at synthesis, SRAMs included.
      - not routed
      - place-2.rst
 
+   * - place-3
+     - placement
+     - 127,603
+     - 16,383
+     - 142.51 x 213.57
+     - -78.2
+     - -572
+     - -1.5
+     - 1.089
+     - not routed
+     - place-3.rst
+
 clk_half, clk_qtr and scan_clk have positive slack in both placed runs (at
-least +239, +410 and +4,900 ps).
+least +189, +410 and +4,870 ps).
