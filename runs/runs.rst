@@ -78,5 +78,17 @@ congestion. Area is the cells' at synthesis, SRAMs included.
      - not routed
      - place-3.rst
 
+   * - place-4 (CI clone)
+     - placement
+     - 132,292
+     - 16,930
+     - 144.88 x 217.08
+     - -64.1
+     - -11,000
+     - -1.7
+     - not read
+     - not routed
+     - place-4.rst
+
 clk_half, clk_qtr and scan_clk have positive slack in both placed runs (at
 least +189, +410 and +4,870 ps).
