@@ -15,7 +15,7 @@ module rsmp_complex_multiply #(
   output logic [2*OUT_BITS-1:0] result
 );
 
-  localparam int LOW_BITS = 6;
+  localparam int SLICE_BITS = 4;
   localparam int PART_BITS = DATA_BITS + 8;
   localparam int SUM_BITS = DATA_BITS + 14;
   localparam logic signed [SUM_BITS-1:0] HALF = SUM_BITS'(1) <<< (SHIFT - 1);
@@ -39,27 +39,36 @@ module rsmp_complex_multiply #(
   assign factor_difference = factors[24:12];
   assign factor_sum = factors[37:25];
 
-  // factor split into a signed high part and an unsigned low part of six bits
-  logic signed [6:0] real_low;
-  logic signed [6:0] difference_low;
-  logic signed [6:0] sum_low;
-  logic signed [5:0] real_high;
-  logic signed [6:0] difference_high;
-  logic signed [6:0] sum_high;
+  // factor cut into two unsigned slices of four bits and a signed top slice, so that each product is short
+  logic signed [4:0] real_low;
+  logic signed [4:0] difference_low;
+  logic signed [4:0] sum_low;
+  logic signed [4:0] real_middle;
+  logic signed [4:0] difference_middle;
+  logic signed [4:0] sum_middle;
+  logic signed [3:0] real_high;
+  logic signed [4:0] difference_high;
+  logic signed [4:0] sum_high;
 
-  assign real_low = {1'b0, factor_real[LOW_BITS-1:0]};
-  assign difference_low = {1'b0, factor_difference[LOW_BITS-1:0]};
-  assign sum_low = {1'b0, factor_sum[LOW_BITS-1:0]};
-  assign real_high = factor_real[11:LOW_BITS];
-  assign difference_high = factor_difference[12:LOW_BITS];
-  assign sum_high = factor_sum[12:LOW_BITS];
+  assign real_low = {1'b0, factor_real[SLICE_BITS-1:0]};
+  assign difference_low = {1'b0, factor_difference[SLICE_BITS-1:0]};
+  assign sum_low = {1'b0, factor_sum[SLICE_BITS-1:0]};
+  assign real_middle = {1'b0, factor_real[2*SLICE_BITS-1:SLICE_BITS]};
+  assign difference_middle = {1'b0, factor_difference[2*SLICE_BITS-1:SLICE_BITS]};
+  assign sum_middle = {1'b0, factor_sum[2*SLICE_BITS-1:SLICE_BITS]};
+  assign real_high = factor_real[11:2*SLICE_BITS];
+  assign difference_high = factor_difference[12:2*SLICE_BITS];
+  assign sum_high = factor_sum[12:2*SLICE_BITS];
 
   // partial products, bypass scales by 2^11
   logic signed [PART_BITS-1:0] common_low;
+  logic signed [PART_BITS-1:0] common_middle;
   logic signed [PART_BITS-1:0] common_high;
   logic signed [PART_BITS-1:0] real_part_low;
+  logic signed [PART_BITS-1:0] real_part_middle;
   logic signed [PART_BITS-1:0] real_part_high;
   logic signed [PART_BITS-1:0] imag_part_low;
+  logic signed [PART_BITS-1:0] imag_part_middle;
   logic signed [PART_BITS-1:0] imag_part_high;
   logic passed;
 
@@ -67,33 +76,43 @@ module rsmp_complex_multiply #(
     passed <= bypass;
     if (bypass) begin
       common_low <= '0;
-      common_high <= PART_BITS'(bypass_i) <<< (11 - LOW_BITS);
+      common_middle <= '0;
+      common_high <= PART_BITS'(bypass_i) <<< (11 - 2 * SLICE_BITS);
       real_part_low <= '0;
+      real_part_middle <= '0;
       real_part_high <= '0;
       imag_part_low <= '0;
-      imag_part_high <= PART_BITS'(bypass_q) <<< (11 - LOW_BITS);
+      imag_part_middle <= '0;
+      imag_part_high <= PART_BITS'(bypass_q) <<< (11 - 2 * SLICE_BITS);
     end else begin
       common_low <= sum * real_low;
+      common_middle <= sum * real_middle;
       common_high <= sum * real_high;
       real_part_low <= data_q * sum_low;
+      real_part_middle <= data_q * sum_middle;
       real_part_high <= data_q * sum_high;
       imag_part_low <= data_i * difference_low;
+      imag_part_middle <= data_i * difference_middle;
       imag_part_high <= data_i * difference_high;
     end
   end
 
   // sum of products with the rounding half
+  logic signed [SUM_BITS-1:0] common_total;
   logic signed [SUM_BITS-1:0] total_i;
   logic signed [SUM_BITS-1:0] total_q;
 
+  assign common_total = (SUM_BITS'(common_high) <<< (2 * SLICE_BITS)) + (SUM_BITS'(common_middle) <<< SLICE_BITS)
+                      + SUM_BITS'(common_low);
+
   always_ff @(posedge clk) begin
-    total_i <= (SUM_BITS'(common_high) <<< LOW_BITS) + SUM_BITS'(common_low)
-             - (SUM_BITS'(real_part_high) <<< LOW_BITS) - SUM_BITS'(real_part_low) + HALF;
+    total_i <= common_total - (SUM_BITS'(real_part_high) <<< (2 * SLICE_BITS))
+             - (SUM_BITS'(real_part_middle) <<< SLICE_BITS) - SUM_BITS'(real_part_low) + HALF;
     if (passed)
-      total_q <= (SUM_BITS'(imag_part_high) <<< LOW_BITS) + HALF;
+      total_q <= (SUM_BITS'(imag_part_high) <<< (2 * SLICE_BITS)) + HALF;
     else
-      total_q <= (SUM_BITS'(common_high) <<< LOW_BITS) + SUM_BITS'(common_low)
-               + (SUM_BITS'(imag_part_high) <<< LOW_BITS) + SUM_BITS'(imag_part_low) + HALF;
+      total_q <= common_total + (SUM_BITS'(imag_part_high) <<< (2 * SLICE_BITS))
+               + (SUM_BITS'(imag_part_middle) <<< SLICE_BITS) + SUM_BITS'(imag_part_low) + HALF;
   end
 
   // shift and saturate
