@@ -583,11 +583,12 @@ Floorplan
 
 The plan's estimate was 50,000 cells of about 0.14 um2, 6,900 um2 with 620
 um2 of macros, which at 54% and 2:3 gave a core of about 96 x 144 um. The first
-synthesis gave about 128,000 cells and 16,400 um2 (runs synth-1 and place-3).
+synthesis gave about 128,000 cells and 16,400 um2 (runs synth-1 and place-3),
+and 133,765 cells and 17,111 um2 after the multipliers were pipelined (place-5).
 Two thirds of the engines' cells are the twiddle multipliers that the exact
 per-stage arithmetic needs, and every flop is a DFFHQNx1 with an inverter behind
 it, since the one flop with a true output has no scan twin. At 54% and 2:3 the
-core is 142.5 x 213.6 um in a die of 146.9 x 218.1 um. The outline follows the
+core is 145.6 x 218.4 um in run place-5. The outline follows the
 synthesized area until RTL freeze and is then fixed in the flow configuration.
 
 - Pins: west ``smp_*`` centred on the framer macros with ``clk_core`` at

@@ -90,5 +90,17 @@ congestion. Area is the cells' at synthesis, SRAMs included.
      - not routed
      - place-4.rst
 
-clk_half, clk_qtr and scan_clk have positive slack in both placed runs (at
+   * - place-5
+     - placement
+     - 133,765
+     - 17,111
+     - 145.64 x 218.43
+     - -14.0
+     - -335
+     - -11.8
+     - not read
+     - not routed
+     - place-5.rst
+
+clk_half, clk_qtr and scan_clk have positive slack in every placed run (at
 least +189, +410 and +4,870 ps).

@@ -10,7 +10,7 @@ cycle. The block is implemented in ASAP7 at 1.0 GHz on clk_core, with clk_half
 (AXI4-Lite) and clk_qtr divided on the block, eight SRAM macros and a scan
 shift mode with eight chains.
 
-![placed layout, run place-4](runs/place-4.png)
+![placed layout, run place-5](runs/place-5.png)
 
 The design is not signed off. It has been taken through global placement; the
 clock tree, routing, GDS and the sign-off run come next (see "Status").
@@ -53,15 +53,15 @@ testbench runs), `make bench-36` (the same at `BLOCK_POINTS` 36), `make synth`,
 
 | target | limit | result | from |
 | --- | --- | --- | --- |
-| clk_core setup at SS after placement | within -50 ps at this stage | -64.1 ps, 510 endpoints (missed) | run place-4 |
-| clk_half, clk_qtr setup at SS after placement | met | +242.6 ps, +407.6 ps | run place-4 |
+| clk_core setup at SS after placement | within -50 ps at this stage | -14.0 ps, 93 endpoints | run place-5 |
+| clk_half, clk_qtr setup at SS after placement | met | +171.0 ps, +409.5 ps | run place-5 |
 | latency, clk_core cycles | at most 200 | 181 at ratio 4/3, 193 with a carry of +3 | bench, commit 08d2b3c |
 | input rate at ratio 4/3, scaled by 48/36 | at least 1.5 | 1.125 x 48/36 = 1.5 | bench workload run, run place-4 |
 | output rate at ratio 4/3, scaled by 48/36 | at least 2.0 | 1.5 x 48/36 = 2.0 | bench workload run, run place-4 |
 | testbench on RTL | every run passes | 12 of 12 | run place-4 |
 | mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 (survivors in runs/bench-1.rst) | runs bench-1, place-4 |
-| cells at first synthesis | about 50,000 planned, 150,000 allowed | 132,292 | run place-4 |
-| starting utilization and outline | 54%, 2:3 | 53.8%, 144.88 x 217.08 um | run place-4 |
+| cells at synthesis | about 50,000 planned, 150,000 allowed | 133,765 | run place-5 |
+| starting utilization and outline | 54%, 2:3 | 53.8%, core 145.64 x 218.43 um | run place-5 |
 | hold, skew, insertion delay, idle power, clock-gate and SLVT shares, IR drop, DRC, LVS | as the requirements state | not measured yet | |
 
 ## Status
@@ -69,11 +69,11 @@ testbench runs), `make bench-36` (the same at `BLOCK_POINTS` 36), `make synth`,
 Done: the specification and interface, the review table, the bit-exact model
 and its accuracy report, the full RTL at both block sizes, the self-checking
 testbench (12 runs, all passing at `BLOCK_POINTS` 48), mutants, constraints for
-both modes, and the flow through placement with scan stitched and the early
-sign-off checks passing.
+both modes, and the flow through placement with scan stitched, the early
+sign-off checks passing (place-4) and clk_core at -14 ps after placement
+(place-5).
 
-Open: placed clk_core setup misses the -50 ps goal by 14 ps (run place-4). The
-design has no clock tree, routing, GDS or whole sign-off run yet, so it is not
+Open: the design has no clock tree, routing, GDS or whole sign-off run yet, so it is not
 signed off. Coverage, the four-state reset simulation, the scan shift
 simulation, power and the project's own measurement scripts are still to come.
 At `BLOCK_POINTS` 36 the `returns` run fails in the testbench's own splitting
