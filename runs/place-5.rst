@@ -61,9 +61,22 @@ no longer in the multipliers' first stage::
 Hold at the fast corner is -11.8 ps on 14 endpoints before the tree, for the
 hold repair after the tree to take.
 
+Early sign-off
+--------------
+
+``make early`` on this database::
+
+   PASS  lock         2 of 2 items passed
+   PASS  placement    2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  constrained  19 of 19 items passed
+   SIGNOFF PARTIAL rsmp (not signed off): 5 passed
+
 Not checked
 -----------
 
-No clock tree, routing or hold repair. The early sign-off run and the CI
-script were not repeated on this database; place-4 ran both on the previous
-commit, and this one changes only the multiplier.
+No clock tree, routing or hold repair. The whole CI script was not repeated
+from a clean clone on this commit; place-4 ran it on the previous one, and
+this run repeated its parts here (bench and mutants in bench-2, synthesis,
+placement, the floorplan check and the early run above).
