@@ -201,6 +201,19 @@ def first_tau(N, rng, count=12):
     return assign_samples(settings, model.cut_blocks(stream, N, count))
 
 
+def saturate_case(N, rng):
+    # long idle spans let the returns sum reach the 24-bit rails before the next block takes it
+    top = (1 << (model.RETURN_SUM_BITS - 1)) - 1
+    bottom = -(1 << (model.RETURN_SUM_BITS - 1))
+    settings = [spec(), spec(returns=800)]
+    for returns in (top, bottom, top - 6000, bottom + 9000):
+        settings.append(spec(returns=returns, empty=60))
+        settings.append(spec(returns=int(rng.integers(-3000, 3001))))
+    settings += [spec(slope=-300), spec(slope=-300)]
+    stream = line_stream(len(settings), N, rng)
+    return assign_samples(settings, model.cut_blocks(stream, N, len(settings)))
+
+
 SCENARIOS = {
     "workload": (48, lambda rng: workload(48, rng)),
     "ratio_1": (48, lambda rng: single_ratio(48, rng, model.RATIO_1)),
@@ -222,6 +235,8 @@ SCENARIOS = {
     "n36_idle": (36, lambda rng: idle_case(36, rng)),
     "n36_impulse": (36, lambda rng: impulse_case(36, rng)),
     "n36_first_tau": (36, lambda rng: first_tau(36, rng)),
+    "saturate": (48, lambda rng: saturate_case(48, rng)),
+    "n36_saturate": (36, lambda rng: saturate_case(36, rng)),
 }
 
 

@@ -74,6 +74,31 @@ module = "rsmp_reset_sync"
 text = ["scan_mode ? reset_in_n"]
 reason = "the scan bypass is used only in scan mode, which the functional bench never enters; the scan shift simulation covers it"
 
+[[coverage.exclude]]
+module = "rsmp_framer"
+text = ["div_terminal ? 6'(RETURN_WAIT)"]
+reason = "at BLOCK_POINTS 48 every slot is 24 or 32 cycles long and starts at a terminal count, so every window ends with div_terminal high; the shifted wait serves only the 18-cycle slots of BLOCK_POINTS 36"
+
+[[coverage.exclude]]
+module = "rsmp_ramp"
+text = ["2'd2: begin"]
+reason = "a bin is rotated by f*tau/K turns with |f| <= K/2 and |tau| <= 1/2 sample, so both phase accumulators stay within a quarter turn of zero and never enter the third quadrant"
+
+[[coverage.exclude]]
+module = "rsmp_sdf_radix2"
+text = ["bypass_stage ? in_data[lane] : result"]
+reason = "the per-lane form is built only for the length-2 stage, which every stage list uses, so its ACTIVE mask holds every ratio and bypass_stage stays low"
+
+[[coverage.exclude]]
+module = "rsmp_fft"
+text = ["upper == '0 || upper == '1"]
+reason = "the forward output is DFT_N(x)/8, at most 48 * 724 / 8 = 4345 in magnitude for 10-bit samples, so the final butterfly never leaves its 14-bit range"
+
+[[coverage.exclude]]
+module = "rsmp_complex_multiply"
+text = ["upper == '0 || upper == '1"]
+reason = "no twiddle product can clip: forward stage values stay below 3/4 of the lane input magnitude 5793 (4345 against 8191), and by Parseval every inverse stage value is at most the largest inverse output, which any bin mask and tau keep below 27.4 times the input magnitude 724 (19900 against 32767)"
+
 # divider sync, north, clk_core, budgeted like the samples
 [[timing.port]]
 name = "div_sync"

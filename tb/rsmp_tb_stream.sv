@@ -108,7 +108,7 @@
       if (set_of[b].ratio == 2'd3)
         fail($sformatf("scenario %s: block %0d has ratio code 3", name, b));
       wide = tau + int'(set_of[b].stride) * signed_field({16'b0, set_of[b].slope}, 16) + return_of[b];
-      tau = (b == 0) ? 0 : signed_field(wide, 16);
+      tau = signed_field(wide, 16);
       step = signed_field({16'b0, set_of[b].slope}, 16) + return_of[b];
       carry = -((tau - step + 32768) >>> 16);
       clip_of[b] = carry > CARRY_LIMIT || carry < -CARRY_LIMIT;
@@ -472,6 +472,26 @@
     return pick(low, high) * ((pick(0, 1) == 1) ? 1 : -1);
   endfunction
 
+  // the returns sum saturates at 24 bits
+  localparam int RETURN_TOP = (1 << (RETURN_SUM_BITS - 1)) - 1;
+  localparam int RETURN_BOTTOM = -(1 << (RETURN_SUM_BITS - 1));
+  localparam int RAIL_NEAR = 1 << (RETURN_SUM_BITS - 2);
+  localparam int RAIL_OVERSHOOT = 4;
+
+  function automatic int return_add(int sum, int piece);
+    int total;
+    total = sum + piece;
+    if (total > RETURN_TOP)
+      return RETURN_TOP;
+    if (total < RETURN_BOTTOM)
+      return RETURN_BOTTOM;
+    return total;
+  endfunction
+
+  function automatic bit rail_block(int b);
+    return return_of[b] > RAIL_NEAR || return_of[b] < -RAIL_NEAR;
+  endfunction
+
   task automatic drive_returns();
     int b;
     int sample_edge;
@@ -482,9 +502,11 @@
     int idle_from;
     bit send;
     bit counted;
+    int rail_pieces;
     threads_alive++;
     b = 0;
     idle_from = -1;
+    rail_pieces = 0;
     forever begin
       to_qtr_drive();
       tph_valid = 1'b0;
@@ -520,6 +542,7 @@
           fail($sformatf("bench: block %0d got returns of %0d, listed %0d", b, delivered[b], return_of[b]));
         b++;
         idle_from = -1;
+        rail_pieces = 0;
       end
       if (b >= end_block)
         break;
@@ -542,6 +565,13 @@
           fail($sformatf("bench: %0d of the returns of block %0d are left for its last clk_qtr edge", rest, b));
         send = rest != 0 || pick(0, 3) == 0;
         piece = rest;
+      end
+      // a block listed near a rail gets full-scale returns until the sum sits in the rail and has overflowed it a few times
+      else if (rail_block(b) && rail_pieces < RAIL_OVERSHOOT) begin
+        send = 1'b1;
+        piece = (return_of[b] > 0) ? 32767 : -32768;
+        if (delivered[b] == ((return_of[b] > 0) ? RETURN_TOP : RETURN_BOTTOM))
+          rail_pieces++;
       end
       else if (rest > 24000 || rest < -24000) begin
         send = 1'b1;
@@ -567,7 +597,7 @@
       if (send) begin
         tph_valid = 1'b1;
         tph_phase = 16'(piece);
-        delivered[b] += piece;
+        delivered[b] = return_add(delivered[b], piece);
         trace($sformatf("return %0d at edge %0d for block %0d", piece, sample_edge, b));
         if (accept_edge[b] >= 0 && left <= 16)
           return_phases_seen[left - 1] = 1'b1;

@@ -171,6 +171,13 @@
     $display("returns while idle: %0d", wake_pieces);
     if (wake_pieces < 7)
       fail("fewer returns while idle than planned");
+
+    // returns summed into both rails across long idle spans, then cleared from STATUS
+    full_pass("saturate");
+    check_status_after_pass();
+    reg_write(REG_CONTROL, 32'h2);
+    clipped_seen = 1'b0;
+    check_status_after_pass();
   endtask
 
   task automatic test_idle();
