@@ -13,7 +13,8 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: picture ci model-check bench-36 signoff-function all synth floorplan place cts route timing block-points early check-floorplan check-floorplan-bad \
+PHONY_OWN := design-shares design-shares-bad reset-sim reset-sim-bad
+.PHONY: $(PHONY_OWN) picture ci model-check bench-36 signoff-function all synth floorplan place cts route timing block-points early check-floorplan check-floorplan-bad \
   signoff model bench clean
 
 all: place
@@ -64,6 +65,35 @@ check-floorplan-bad:
 signoff:
 	signoff run signoff/rsmp.toml
 
+# own measurements on the routed design, each also run on a bad input that it must reject
+OWN_HOME := $(CURDIR)/build/own
+FINAL_ODB ?= $(RESULTS)/6_final.odb
+FINAL_NETLIST ?= $(RESULTS)/6_final.v
+
+# clock-gated flops, SLVT share, utilization and outline
+design-shares:
+	mkdir -p $(OWN_HOME)
+	DESIGN=$(FINAL_ODB) timeout 300 openroad -exit -no_splash scripts/design_shares.tcl > $(OWN_HOME)/design_shares.log 2>&1; \
+	  status=$$?; cat $(OWN_HOME)/design_shares.log; \
+	  test $$status -eq 0 && tail -1 $(OWN_HOME)/design_shares.log | grep -q '^design_shares: PASS'
+
+design-shares-bad:
+	mkdir -p $(OWN_HOME)
+	DESIGN=tests/cases/shares_bad/design.def timeout 300 openroad -exit -no_splash scripts/design_shares.tcl \
+	  > $(OWN_HOME)/shares_bad.log 2>&1; status=$$?; cat $(OWN_HOME)/shares_bad.log; \
+	  test $$status -eq 1 && tail -1 $(OWN_HOME)/shares_bad.log | grep -q '^design_shares: FAIL gated, slvt, outline:'
+
+# four-state simulation from power-up: no control output unknown after reset
+reset-sim:
+	$(PYTHON) scripts/reset_sim.py $(FINAL_NETLIST) --out $(OWN_HOME)/reset_sim
+
+reset-sim-bad:
+	mkdir -p $(OWN_HOME)
+	$(PYTHON) scripts/reset_sim.py $(FINAL_NETLIST) --patch tests/cases/reset_bad/patch.txt \
+	  --out $(OWN_HOME)/reset_sim_bad --run both > $(OWN_HOME)/reset_sim_bad.log 2>&1; \
+	  status=$$?; cat $(OWN_HOME)/reset_sim_bad.log; \
+	  test $$status -ne 0 && grep -q '^reset_sim: FAIL [1-9][0-9]* control outputs' $(OWN_HOME)/reset_sim_bad.log
+
 # model and testbench
 model:
 	$(PYTHON) model/gen_vectors.py
@@ -74,7 +104,8 @@ model:
 model-check:
 	rm -rf $(WORK_HOME)/cases
 	$(PYTHON) model/gen_vectors.py --out $(WORK_HOME)/cases
-	diff -r -x README -x floorplan_bad tests/cases $(WORK_HOME)/cases
+	for case in $(WORK_HOME)/cases/*/; do diff -r $$case tests/cases/$$(basename $$case) || exit 1; done
+	diff $(WORK_HOME)/cases/README tests/cases/README
 	$(PYTHON) model/test_model.py
 
 BENCH_DIR := $(WORK_HOME)/bench
@@ -105,9 +136,9 @@ bench-36:
 	  else echo "bench-36 $$run failed"; failed=1; fi; \
 	done; exit $$failed
 
-# function checks of the sign-off command: lock, design.json, bench and mutants
+# function checks of the sign-off command: lock, design.json, bench, coverage and mutants
 signoff-function:
-	signoff run signoff/rsmp.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(WORK_HOME)/signoff-function
+	signoff run signoff/rsmp.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(WORK_HOME)/signoff-function
 
 # continuous integration: model, function checks, flow through placement, early sign-off, floorplan check
 ci:

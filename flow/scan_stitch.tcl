@@ -103,7 +103,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$latches"]
       [$latch findITerm D] connect $previous_net
       [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
-      set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_$latches"]
+      set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_${latches}_q"]
       [$latch findITerm Q] connect $latch_net
       $latch setLocation {*}[$previous_flop getLocation]
       $latch setPlacementStatus PLACED
