@@ -13,7 +13,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-PHONY_OWN := design-shares design-shares-bad reset-sim reset-sim-bad
+PHONY_OWN := design-shares design-shares-bad reset-sim reset-sim-bad clock-report clock-report-bad
 .PHONY: $(PHONY_OWN) picture ci model-check bench-36 signoff-function all synth floorplan place cts route timing block-points early check-floorplan check-floorplan-bad \
   signoff model bench clean
 
@@ -82,6 +82,17 @@ design-shares-bad:
 	DESIGN=tests/cases/shares_bad/design.def timeout 300 openroad -exit -no_splash scripts/design_shares.tcl \
 	  > $(OWN_HOME)/shares_bad.log 2>&1; status=$$?; cat $(OWN_HOME)/shares_bad.log; \
 	  test $$status -eq 1 && tail -1 $(OWN_HOME)/shares_bad.log | grep -q '^design_shares: FAIL gated, slvt, outline:'
+
+# clock skew and insertion delay at every corner and mode
+CLOCK_STAGE ?= 6_final
+clock-report:
+	$(PYTHON) scripts/clock_report.py $(RESULTS)/$(CLOCK_STAGE).odb --out $(OWN_HOME)/clock
+
+clock-report-bad:
+	mkdir -p $(OWN_HOME)
+	$(PYTHON) scripts/clock_report.py tests/cases/clock_bad/rsmp.v --out $(OWN_HOME)/clock_bad > $(OWN_HOME)/clock_bad.log 2>&1; \
+	  status=$$?; cat $(OWN_HOME)/clock_bad.log; test $$status -ne 0 && tail -1 $(OWN_HOME)/clock_bad.log | grep -q '^clock_report: FAIL' && \
+	  test $$(grep -c '^miss .*skew .* over 80' $(OWN_HOME)/clock_bad.log) -eq 6
 
 # four-state simulation from power-up: no control output unknown after reset
 reset-sim:
