@@ -547,6 +547,32 @@ or clk_qtr and back) are single register-to-register transfers timed at one
 clk_core period, with no multicycle path. Their registers are placed close
 together, and the trees are balanced at them to 80 ps.
 
+Clock tree
+~~~~~~~~~~
+
+The tree is built after placement by the flow's clock hooks
+(``flow/pre_cts.tcl`` and ``flow/post_cts.tcl``):
+
+1. A BUFx12 at the ``clk_core`` pin drives the wire to the root cluster.
+2. The scan mux, the three root gates, their enable flops and the divider
+   counter are placed in the gap at the middle of the bin-buffer column. The
+   mux drives the three root gates and one BUFx12 (``clk_free_buffer``) that
+   feeds every other root sink, so no buffer stands between the mux and the
+   root gates.
+3. A leaf gate with more than 16 registers is cloned, each clone taking the
+   registers of one patch of its spread, so that every leaf gate drives its
+   registers without a buffer.
+4. The tree builder buffers only the nets below the root gates and the free
+   buffer (``clk_gated``, ``clk_half``, ``clk_qtr``, ``clk_free``), with BUFx12
+   and clusters of up to 30 registers. Leaf gates are sinks of these trees.
+5. Every branch that leaves these four nets is then delayed with BUFx12 to the
+   mean arrival of the latest branch, so that the registers of all three
+   domains, those behind leaf gates included, see the clock together. This is
+   where the ratio-path registers are balanced.
+6. The SRAM clock pins are held out of the tree builder and then joined to the
+   nearest leaf buffer of their own tree, so that they are clocked with the
+   registers around them.
+
 Resets
 ~~~~~~
 

@@ -49,6 +49,11 @@ export POST_GLOBAL_PLACE_TCL = $(RSMP_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(RSMP_FLOW)/place_repair.tcl
 
 # clock tree and repair
+export PRE_CTS_TCL = $(RSMP_FLOW)/pre_cts.tcl
+# Trees are built below the root gates and the free root buffer only, so the scan mux drives the root gates
+# directly, and leaf gates drive their registers unbuffered. Branches are balanced after the tree in POST_CTS_TCL.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+  -sink_clustering_size 30 -sink_clustering_max_diameter 50 -clk_nets {clk_free clk_gated clk_half clk_qtr} -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RSMP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
@@ -57,6 +62,13 @@ export TNS_END_PERCENT = 100
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(RSMP_FLOW)/pre_grt.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# final report and GDS
+export PRE_FINAL_REPORT_TCL = $(RSMP_FLOW)/final_rc.tcl
+# the kit's fakeram macros have a LEF view and no layout
+export GDS_ALLOW_EMPTY = fakeram.*
 
 # report_checks -from never ends where scan_mode selects the clock ahead of a reference pin
 export SKIP_REPORT_METRICS = 1

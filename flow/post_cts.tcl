@@ -1,7 +1,168 @@
+# SRAM clock pins onto the nearest leaf buffer of the tree that now drives their net
+set block [ord::get_db_block]
+proc tree_leaves {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driven_registers 0
+    foreach pin [$current getITerms] {
+      if {[string match {[SD][DF]F*} [[[$pin getInst] getMaster] getName]]} {
+        incr driven_registers
+      }
+      if {[$pin isInputSignal] || [[$pin getMTerm] getSigType] eq "CLOCK"} {
+        set inst [$pin getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+          # dummy loads that balance the tree drive nothing
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend pending $output
+          }
+        }
+      }
+    }
+    if {$driven_registers > 0} {
+      lappend leaves $current
+    }
+  }
+  return $leaves
+}
+foreach entry $::sram_clocks {
+  lassign $entry name net_name
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set pin_x [$box xMin]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach leaf [tree_leaves [$block findNet $net_name]] {
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set location [[$driver getInst] getLocation]
+    set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "post_cts: no leaf of $net_name drives a register"
+  }
+  [$inst findITerm clk] connect $best
+  puts "post_cts: $name clock on [$best getName], driver [format %.1f [expr {$best_distance / 1000.0}]] um away"
+}
+
 # port budgets follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
 source $::env(RSMP_FLOW_SDC)
 estimate_parasitics -placement
+
+# Every branch below the root gates and the free root buffer is delayed to the latest one, so that the registers of
+# all three domains, gated leaves included, see the clock at the same time. Arrivals are read with scan_mode at 0,
+# since the scan clock reaches the same pins.
+proc tree_registers {net} {
+  set pins {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach pin [$current getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[string match {[SD][DF]F*} $master] && [[$pin getMTerm] getName] eq "CLK"} {
+        lappend pins "[$inst getName]/CLK"
+      }
+    }
+  }
+  return $pins
+}
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach name $pins {
+    set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+proc root_branches {} {
+  set block [ord::get_db_block]
+  set branches {}
+  foreach root {clk_gated clk_free clk_half clk_qtr} {
+    foreach pin [[$block findNet $root] getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      set registers {}
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+        if {$output ne "NULL"} {
+          set registers [tree_registers $output]
+        }
+      } elseif {[string match {[SD][DF]F*} $master]} {
+        set registers [list "[$inst getName]/CLK"]
+      }
+      if {[llength $registers]} {
+        lappend branches [list $root [$inst getName] [[$pin getMTerm] getName] $registers]
+      }
+    }
+  }
+  return $branches
+}
+proc delay_branch {root_name inst_name pin_name count} {
+  set block [ord::get_db_block]
+  set load [[$block findInst $inst_name] findITerm $pin_name]
+  set location [[$block findInst $inst_name] getLocation]
+  for {set index 0} {$index < $count} {incr index} {
+    set serial [incr ::balance_serial]
+    set buffer [odb::dbInst_create $block [[$block getDataBase] findMaster BUFx12_ASAP7_75t_L] "clkbalance_$serial"]
+    set net [odb::dbNet_create $block "clkbalance_net_$serial"]
+    $net setSigType CLOCK
+    set input [$load getNet]
+    $load disconnect
+    $load connect $net
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+  }
+}
+set ::balance_serial 0
+set_case_analysis 0 [get_ports scan_mode]
+foreach round {1 2} {
+  set measured {}
+  set latest 0.0
+  foreach branch [root_branches] {
+    set mean [mean_arrival [lindex $branch 3]]
+    lappend measured [list {*}[lrange $branch 0 2] [llength [lindex $branch 3]] $mean]
+    set latest [expr {max($latest, $mean)}]
+  }
+  foreach entry $measured {
+    lassign $entry root inst_name pin_name registers mean
+    set count [expr {int(round(($latest - $mean) / 23.0))}]
+    puts [format "post_cts: round %d %s branch %s, %d registers at %.1f ps, latest %.1f ps, %d buffers added" \
+      $round $root $inst_name $registers $mean $latest $count]
+    if {$count > 0} {
+      delay_branch $root $inst_name $pin_name $count
+    }
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+unset_case_analysis [get_ports scan_mode]
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -102,5 +102,17 @@ congestion. Area is the cells' at synthesis, SRAMs included.
      - not routed
      - place-5.rst
 
+   * - cts-1
+     - clock tree
+     - 133,765
+     - 17,111
+     - 145.64 x 218.43
+     - -27.1 (propagated)
+     - -157 (endpoints)
+     - repaired
+     - not read
+     - not routed
+     - cts-1.rst
+
 clk_half, clk_qtr and scan_clk have positive slack in every placed run (at
 least +189, +410 and +4,870 ps).

@@ -1,0 +1,189 @@
+# clock wires are routed on M5 and above, so the tree is sized with M5's resistance
+set_wire_rc -clock -layer M5
+
+# lockup latches stitched before their nets were renamed share a name with their output net, which Verilog forbids
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match scan_lockup_* [$inst getName]]} {
+    set output [[$inst findITerm Q] getNet]
+    if {$output ne "NULL" && [$output getName] eq [$inst getName]} {
+      $output rename "[$inst getName]_q"
+    }
+  }
+}
+
+# a strong buffer at the clk_core pin drives the wire to the root cluster, so the port's own driver sees one input
+set block [ord::get_db_block]
+set port_net [$block findNet clk_core]
+set mux_input [[$block findInst u_clocks.u_scan_mux.u_mux] findITerm A1]
+if {[$mux_input getNet] ne $port_net} {
+  error "root cluster: clk_core does not reach the scan mux on A1"
+}
+set pin_buffer [odb::dbInst_create $block [[$block getDataBase] findMaster BUFx12_ASAP7_75t_L] clk_core_pin_buffer]
+set pin_net [odb::dbNet_create $block clk_core_pin]
+$pin_net setSigType CLOCK
+$mux_input disconnect
+$mux_input connect $pin_net
+[$pin_buffer findITerm A] connect $port_net
+[$pin_buffer findITerm Y] connect $pin_net
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+$pin_buffer setLocation [expr {[[$block getCoreArea] xMin] + 540}] [$pin_box yMin]
+$pin_buffer setPlacementStatus PLACED
+global_connect
+
+# root cluster in the gap at the middle of the bin-buffer column
+# hooks are sourced inside a procedure, so what the procedure below reads is global
+set block [ord::get_db_block]
+set ::dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set ::center_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set ::center_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set ::site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+proc place_root_cell {name dx dy} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "root cluster: no instance $name"
+  }
+  set x [expr {$::center_x + round($dx * $::dbu)}]
+  set y [expr {$::center_y + round($dy * $::dbu)}]
+  set best ""
+  foreach row [$block getRows] {
+    set origin [$row getOrigin]
+    set distance [expr {abs([lindex $origin 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  set origin [$best getOrigin]
+  set x [expr {[lindex $origin 0] + (($x - [lindex $origin 0]) / $::site_width) * $::site_width}]
+  $inst setOrient [$best getOrient]
+  $inst setLocation $x [lindex $origin 1]
+  $inst setPlacementStatus FIRM
+}
+
+# scan mux at the centre, the three root gates and their enable flops on the rows beside it
+place_root_cell u_clocks.u_scan_mux.u_mux -0.5 0
+place_root_cell u_clocks.u_gate_core.u_icg -4.0 0
+place_root_cell u_clocks.u_gate_half.u_icg 1.0 1.08
+place_root_cell u_clocks.u_gate_qtr.u_icg 1.0 -1.08
+place_root_cell {u_clocks.core_enable_q$_DFFE_PP_} -4.0 1.08
+place_root_cell u_clocks.u_half_enable 4.0 1.62
+place_root_cell u_clocks.u_qtr_enable 4.0 -1.62
+
+# the divider counter, merged by synthesis with the framer's quarter count
+set counter {}
+foreach inst [$block getInsts] {
+  if {[string match {u_framer.quarter*} [$inst getName]]} {
+    lappend counter [$inst getName]
+  }
+}
+if {[llength $counter] != 2} {
+  error "root cluster: expected two divider counter flops, found [llength $counter]"
+}
+place_root_cell [lindex $counter 0] -1.0 2.16
+place_root_cell [lindex $counter 1] -1.0 -2.16
+
+# the ungated root sinks move behind a buffer of their own, so the mux drives the three root gates directly
+set root_net [$block findNet clk_root]
+set free_buffer [odb::dbInst_create $block [[$block getDataBase] findMaster BUFx12_ASAP7_75t_L] clk_free_buffer]
+set free_net [odb::dbNet_create $block clk_free]
+$free_net setSigType CLOCK
+foreach pin [$root_net getITerms] {
+  set name [[$pin getInst] getName]
+  if {[$pin isOutputSignal] || [string match u_clocks.u_gate_* $name]} {
+    continue
+  }
+  $pin disconnect
+  $pin connect $free_net
+}
+[$free_buffer findITerm A] connect $root_net
+[$free_buffer findITerm Y] connect $free_net
+place_root_cell clk_free_buffer -4.0 -1.08
+set root_sinks [expr {[llength [$root_net getITerms]] - 1}]
+if {$root_sinks != 4} {
+  error "root cluster: clk_root drives $root_sinks pins, expected the three root gates and the free buffer"
+}
+
+# leaf gates drive their registers without a buffer, so a gate with more sinks is cloned, each clone taking the
+# sinks of one patch of the gate's spread
+set ::leaf_gate_sinks 16
+proc split_leaf_gate {gate} {
+  set block [ord::get_db_block]
+  set net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      set box [[$pin getInst] getBBox]
+      lappend sinks [list $pin [$box xMin] [$box yMin]]
+    }
+  }
+  set count [llength $sinks]
+  set groups [expr {($count + $::leaf_gate_sinks - 1) / $::leaf_gate_sinks}]
+  if {$groups < 2} {
+    return 0
+  }
+  set columns [expr {int(ceil(sqrt($groups)))}]
+  set per_column [expr {($count + $columns - 1) / $columns}]
+  set sorted [lsort -integer -index 1 $sinks]
+  set patches {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set strip [lsort -integer -index 2 [lrange $sorted [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
+    for {set start 0} {$start < [llength $strip]} {incr start $::leaf_gate_sinks} {
+      lappend patches [lrange $strip $start [expr {$start + $::leaf_gate_sinks - 1}]]
+    }
+  }
+  set index 0
+  foreach patch $patches {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $patch {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    set x [expr {$sum_x / [llength $patch]}]
+    set y [expr {$sum_y / [llength $patch]}]
+    if {$index == 0} {
+      set target $gate
+    } else {
+      set target [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split_$index"]
+      foreach pin_name {CLK ENA SE} {
+        [$target findITerm $pin_name] connect [[$gate findITerm $pin_name] getNet]
+      }
+      set clone_net [odb::dbNet_create $block "[$net getName]_split_$index"]
+      $clone_net setSigType CLOCK
+      [$target findITerm GCLK] connect $clone_net
+      foreach sink $patch {
+        set pin [lindex $sink 0]
+        $pin disconnect
+        $pin connect $clone_net
+      }
+    }
+    $target setLocation $x $y
+    $target setPlacementStatus PLACED
+    incr index
+  }
+  return [expr {$index - 1}]
+}
+set clones 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_clocks.u_gate_* [$inst getName]]} {
+    incr clones [split_leaf_gate $inst]
+  }
+}
+puts "pre_cts: $clones leaf gate clones, at most $::leaf_gate_sinks registers a gate"
+global_connect
+detailed_placement
+
+# SRAM clock pins leave the tree builder, which would otherwise put them on a macro tree clocked well before the
+# flops; they are hung on the nearest leaf of their own tree after it is built
+set ::sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend ::sram_clocks [list [$inst getName] [[$pin getNet] getName]]
+    $pin disconnect
+  }
+}
+puts "pre_cts: [llength $::sram_clocks] SRAM clock pins held out of the tree"
