@@ -13,7 +13,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-PHONY_OWN := design-shares design-shares-bad reset-sim reset-sim-bad clock-report clock-report-bad
+PHONY_OWN := design-shares design-shares-bad reset-sim reset-sim-bad clock-report clock-report-bad scan-shift scan-shift-bad
 .PHONY: $(PHONY_OWN) picture ci model-check bench-36 signoff-function all synth floorplan place cts route timing block-points early check-floorplan check-floorplan-bad \
   signoff model bench clean
 
@@ -93,6 +93,16 @@ clock-report-bad:
 	$(PYTHON) scripts/clock_report.py tests/cases/clock_bad/rsmp.v --out $(OWN_HOME)/clock_bad > $(OWN_HOME)/clock_bad.log 2>&1; \
 	  status=$$?; cat $(OWN_HOME)/clock_bad.log; test $$status -ne 0 && tail -1 $(OWN_HOME)/clock_bad.log | grep -q '^clock_report: FAIL' && \
 	  test $$(grep -c '^miss .*skew .* over 80' $(OWN_HOME)/clock_bad.log) -eq 6
+
+# scan shift through all eight chains
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py $(FINAL_NETLIST)
+
+scan-shift-bad:
+	mkdir -p $(OWN_HOME)
+	$(PYTHON) scripts/scan_shift.py $(FINAL_NETLIST) --patch tests/cases/scan_bad/break_link.sed --build $(OWN_HOME)/scan_bad \
+	  > $(OWN_HOME)/scan_bad.log 2>&1; status=$$?; cat $(OWN_HOME)/scan_bad.log; \
+	  test $$status -eq 1 && grep -q '^scan_shift: FAIL .*chain 7 broken' $(OWN_HOME)/scan_bad.log
 
 # four-state simulation from power-up: no control output unknown after reset
 reset-sim:
