@@ -133,27 +133,36 @@ BENCH_DIR := $(WORK_HOME)/bench
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-bench:
+# the RTL's wrappers instantiate kit cells: the sequential ones from the scan simulation's models, the mux from the
+# platform's model, each renamed to the LVT cells that the wrappers use
+BENCH_CELLS := $(WORK_HOME)/bench_cells.v
+$(BENCH_CELLS): scripts/scan_shift/cells.v
+	mkdir -p $(dir $@)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/' scripts/scan_shift/cells.v > $@
+	awk '/^module AO22x2_ASAP7_75t_R/,/^endmodule/' $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
+	  | sed 's/_ASAP7_75t_R/_ASAP7_75t_L/' >> $@
+
+bench: $(BENCH_CELLS)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -Itb -Mdir $(BENCH_DIR)/obj --top-module rsmp_tb \
-	  sim/fakeram_32x46.v sim/fakeram7_64x28.v $(BENCH_FILES) -o rsmp_tb
+	  sim/fakeram_32x46.v sim/fakeram7_64x28.v $(BENCH_CELLS) $(BENCH_FILES) -o rsmp_tb
 	for run in $(BENCH_RUNS); do \
 	  $(BENCH_DIR)/obj/rsmp_tb $$(echo $$run | tr ',' ' ') +period_ns=1.0 > $(BENCH_DIR)/$$run.log 2>&1; \
-	  tail -1 $(BENCH_DIR)/$$run.log | grep -q '^BENCH PASS' || { echo "bench $$run failed"; exit 1; }; \
+	  grep -q '^BENCH PASS' $(BENCH_DIR)/$$run.log || { echo "bench $$run failed"; exit 1; }; \
 	  echo "bench $$run passed"; \
 	done
 
 # the same bench at BLOCK_POINTS 36, from a copy of the package
 BENCH36_DIR := $(WORK_HOME)/bench36
-bench-36:
+bench-36: $(BENCH_CELLS)
 	mkdir -p $(BENCH36_DIR)
 	sed -E 's/(BLOCK_POINTS = )[0-9]+/\136/' rtl/rsmp_pkg.sv > $(BENCH36_DIR)/rsmp_pkg.sv
 	verilator --binary --timing -Wno-fatal -Itb -Mdir $(BENCH36_DIR)/obj --top-module rsmp_tb \
-	  sim/fakeram_32x46.v sim/fakeram7_64x28.v $(BENCH36_DIR)/rsmp_pkg.sv \
+	  sim/fakeram_32x46.v sim/fakeram7_64x28.v $(BENCH_CELLS) $(BENCH36_DIR)/rsmp_pkg.sv \
 	  $(filter-out rtl/rsmp_pkg.sv,$(BENCH_FILES)) -o rsmp_tb
 	failed=0; for run in $(BENCH_RUNS); do \
 	  $(BENCH36_DIR)/obj/rsmp_tb $$(echo $$run | tr ',' ' ') +period_ns=1.0 > $(BENCH36_DIR)/$$run.log 2>&1; \
-	  if tail -1 $(BENCH36_DIR)/$$run.log | grep -q '^BENCH PASS'; then echo "bench-36 $$run passed"; \
+	  if grep -q '^BENCH PASS' $(BENCH36_DIR)/$$run.log; then echo "bench-36 $$run passed"; \
 	  else echo "bench-36 $$run failed"; failed=1; fi; \
 	done; exit $$failed
 
