@@ -62,8 +62,19 @@ check-floorplan-bad:
 	  status=$$?; cat $(WORK_HOME)/check_floorplan_bad.log; \
 	  test $$status -ne 0 && grep -q '^check_floorplan: [1-9][0-9]* failed' $(WORK_HOME)/check_floorplan_bad.log
 
+# the whole flow to GDS from the committed files, the sign-off run in both modes and the project's own
+# measurements; every script runs even when an earlier one fails, and the target fails if any did
+OWN_CHECKS := design-shares clock-report reset-sim scan-shift power
+OWN_BAD_CHECKS := design-shares-bad clock-report-bad reset-sim-bad scan-shift-bad power-bad
 signoff:
-	signoff run signoff/rsmp.toml
+	$(ORFS) finish
+	$(ORFS) gds
+	failed=""; \
+	signoff run signoff/rsmp.toml -j $(NUM_CORES) || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS) $(OWN_BAD_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	echo "make signoff: failed:$${failed:- none}"; test -z "$$failed"
 
 # own measurements on the routed design, each also run on a bad input that it must reject
 OWN_HOME := $(CURDIR)/build/own

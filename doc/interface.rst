@@ -126,6 +126,11 @@ clk_qtr are the block's own divided clocks, aligned with the neighbours' by
 Every edge of the block has its pin order in ``flow/pin_order.tcl``, which is
 also the table handed to the distributor and equalizer teams.
 
+In shift mode (``scan_mode`` and ``scan_en`` high) the scan mux passes only
+``scan_clk``, so ``clk_core`` may run or stand still. The tester holds
+``rst_n`` and ``s_axi_aresetn`` high and the functional inputs still, and each
+chain is as long as the stitch report gives (about 1,830 flops, eight chains).
+
 Samples in
 ----------
 
@@ -314,3 +319,8 @@ later strobe must come a multiple of four clk_core cycles after the first, so
 that it leaves the counter in phase; a strobe out of phase would move clk_half
 and clk_qtr against the neighbours and give clk_half one short period while the
 AXI domain runs.
+
+The divider has no reset, so clk_half has no defined phase until the first
+``div_sync``. ``s_axi_aresetn`` may be released before it, but a
+four-state simulation then shows the AXI outputs unknown until the strobe, so
+the reset sequence should pulse ``div_sync`` first.

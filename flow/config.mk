@@ -30,9 +30,10 @@ export ADDER_MAP_FILE =
 export RSMP_GATE_MIN_FLOPS = 4
 
 # floorplan
-export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 1.5
-export CORE_MARGIN = 2.16
+# The outline is fixed at RTL freeze: the core of run place-5 (54% at synthesis, 2:3), inside margins of 2.16 um
+# at the sides and 3.24 um at top and bottom, so that the die is 2:3 as well.
+export CORE_AREA = 2.16 3.24 147.798 221.67
+export DIE_AREA = 0 0 149.958 224.91
 export FOOTPRINT_TCL = $(RSMP_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(RSMP_FLOW)/macros.tcl
 export TAPCELL_TCL = $(RSMP_FLOW)/tapcell.tcl
@@ -63,7 +64,12 @@ export TNS_END_PERCENT = 100
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(RSMP_FLOW)/pre_grt.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The placed design asks for more vertical tracks across its middle band than M3, M5 and M7 hold (run route-1),
+# so global routing keeps its overflow after ten rounds and detailed routing stops after ten iterations. Repair at
+# global route is left out, since it would move cells within the overflow.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 10
 
 # final report and GDS
 export PRE_FINAL_REPORT_TCL = $(RSMP_FLOW)/final_rc.tcl
