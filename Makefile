@@ -13,7 +13,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-PHONY_OWN := design-shares design-shares-bad reset-sim reset-sim-bad clock-report clock-report-bad scan-shift scan-shift-bad
+PHONY_OWN := design-shares design-shares-bad reset-sim reset-sim-bad clock-report clock-report-bad scan-shift scan-shift-bad power power-bad
 .PHONY: $(PHONY_OWN) picture ci model-check bench-36 signoff-function all synth floorplan place cts route timing block-points early check-floorplan check-floorplan-bad \
   signoff model bench clean
 
@@ -114,6 +114,18 @@ scan-shift-bad:
 	$(PYTHON) scripts/scan_shift.py $(FINAL_NETLIST) --patch tests/cases/scan_bad/break_link.sed --build $(OWN_HOME)/scan_bad \
 	  > $(OWN_HOME)/scan_bad.log 2>&1; status=$$?; cat $(OWN_HOME)/scan_bad.log; \
 	  test $$status -eq 1 && grep -q '^scan_shift: FAIL .*chain 7 broken' $(OWN_HOME)/scan_bad.log
+
+# idle and full-load standard-cell power, activity from gate-level simulation of the final netlist
+power:
+	$(PYTHON) scripts/power.py --netlist $(FINAL_NETLIST) --database $(FINAL_ODB) --build $(OWN_HOME)/power
+
+power-bad:
+	mkdir -p $(OWN_HOME)
+	$(PYTHON) scripts/power.py --database $(FINAL_ODB) --full-activity tests/cases/power_bad/full.saif \
+	  --idle-activity tests/cases/power_bad/idle.saif --build $(OWN_HOME)/power_bad > $(OWN_HOME)/power_bad.log 2>&1; \
+	  status=$$?; cat $(OWN_HOME)/power_bad.log; \
+	  test $$status -ne 0 && tail -1 $(OWN_HOME)/power_bad.log | grep -q '^power: FAIL .*failed check' && \
+	  grep -q 'FAIL idle: clk_gated toggled' $(OWN_HOME)/power_bad.log && grep -q 'FAIL full: 0 nets in scope' $(OWN_HOME)/power_bad.log
 
 # four-state simulation from power-up: no control output unknown after reset
 reset-sim:
