@@ -14,7 +14,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_H
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 PHONY_OWN := design-shares design-shares-bad reset-sim reset-sim-bad clock-report clock-report-bad scan-shift scan-shift-bad power power-bad
-.PHONY: $(PHONY_OWN) picture ci model-check bench-36 signoff-function all synth floorplan place cts route timing block-points early check-floorplan check-floorplan-bad \
+.PHONY: $(PHONY_OWN) restitch picture ci model-check bench-36 signoff-function all synth floorplan place cts route timing block-points early check-floorplan check-floorplan-bad \
   signoff model bench clean
 
 all: place
@@ -40,6 +40,10 @@ block-points:
 	  awk '/cells$$/ && !done { print $$1 " cells"; done = 1 } /Chip area/ { print $$NF " um2" }' \
 	    $(WORK_HOME)/reports/asap7/rsmp/n$$points/synth_stat.txt | paste -sd ' '; \
 	done
+
+# one-off: chains of a clock-tree database stitched column by column, stitched again in band order
+restitch:
+	$(ORFS) RUN_LOG_NAME_STEM=4_2_restitch run RUN_SCRIPT=$(CURDIR)/flow/restitch.tcl
 
 # picture of a stage's database, cells coloured by unit where their names keep it
 picture:

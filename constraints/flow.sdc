@@ -70,12 +70,6 @@ set_input_delay {*}$scan_outside -min 0 [get_ports {scan_in[*] scan_en}]
 set_output_delay {*}$scan_outside -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
 
-# shift paths
-# Paths into the scan inputs are shift paths, timed here on scan_clk. Sign-off's functional mode holds scan_en at 0,
-# which cuts them, so their setup is not checked on the functional clocks, whose trees they cross between chains.
-# Hold stays, so that repair also covers shift.
-set_false_path -setup -from [get_clocks {clk_core clk_half clk_qtr}] -through [get_pins */SI]
-
 # resets
 # rst_n clears the first two stages of the root and clk_qtr reset synchronizers and forces smp_ready low at once.
 # Its release is retimed by the synchronizers, so only a bound of one root period is kept, and no removal check.

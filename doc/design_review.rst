@@ -74,8 +74,10 @@ so, and the item is listed in ``signoff/pending``.
      - A domain in reset holds its gates open; minimum reset lengths in
        clk_qtr edges; the reset sequence pulses ``div_sync``.
      - ``+test=resets`` (``rst_n`` in each clk_core cycle of a clk_qtr period
-       while ``eq_valid`` is 1); four-state Icarus run from power-up, not built
-       yet.
+       while ``eq_valid`` is 1); ``make reset-sim``, a four-state Icarus run of
+       the gate-level netlist from power-up through six reset sequences, with
+       no control output unknown (placed netlist, run cts-1; the routed
+       netlist in run route-1).
    * - R8
      - A gated slot sequencer loses cycles in idle spans and moves later blocks
        off the clk_qtr edge; ``div_sync`` while running shortens a clk_qtr
@@ -91,8 +93,9 @@ so, and the item is listed in ``signoff/pending``.
      - serious
      - The flow's SDC leaves ``scan_mode`` and ``scan_en`` free; divided clocks
        come from root gates, so shift needs no bypass; lockup latches.
-     - Sign-off shift mode at FF and the shift simulation of all eight chains
-       on the routed netlist, not run yet.
+     - Sign-off shift mode at FF (run route-1) and ``make scan-shift``, the
+       shift of all eight chains, passing on the placed and clock-tree
+       netlists (run cts-1) and run on the routed netlist in run route-1.
    * - R10
      - A ratio taken at slot start makes the first block of the new ratio
        wait for the drain, above 200 cycles.
@@ -123,15 +126,19 @@ so, and the item is listed in ``signoff/pending``.
      - serious
      - Pin at mid-height on the west edge; a strong root gate; leaf gates that
        drive their flops unbuffered; a per-stage budget.
-     - Insertion script on the clock-tree database, not run yet.
+     - ``make clock-report``: 514 ps at SS on the clock-tree database (run
+       cts-1), over the limit, and listed in ``signoff/pending``. The pin,
+       mux and root gate take about 190 ps against the 100 ps budgeted.
    * - R14
      - A divider flop and bypass mux on clk_qtr's path only give 103 ps of
        skew at ratio paths.
      - serious
      - Every domain passes through one root gate of the same cell; divided
        clocks are generated on the gate outputs.
-     - Skew script on the routed database at SS and FF; setup and hold of the
-       gearbox and phase-return paths, not run yet.
+     - ``make clock-report``: 38 ps of skew at the ratio paths at SS on the
+       clock-tree database (run cts-1), after the divided trees were balanced
+       to the clk_core registers; the stock tree had given about 500 ps.
+       Setup and hold of those paths in the sign-off run of route-1.
    * - R15
      - At ratio 1 a bin-buffer macro gets a read and a write in one cycle.
      - moderate

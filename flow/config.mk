@@ -64,12 +64,15 @@ export TNS_END_PERCENT = 100
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(RSMP_FLOW)/pre_grt.tcl
-# The placed design asks for more vertical tracks across its middle band than M3, M5 and M7 hold (run route-1),
-# so global routing keeps its overflow after ten rounds and detailed routing stops after ten iterations. Repair at
-# global route is left out, since it would move cells within the overflow.
+# Global routing keeps what overflow is left after ten rounds, and detailed routing stops after twenty
+# iterations, so that a run ends with its violations listed. Repair at global route is left out.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 10
+export DETAILED_ROUTE_END_ITERATION = 20
+# the kit's technology LEF has no antenna rules
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(RSMP_FLOW)/post_drt.tcl
 
 # final report and GDS
 export PRE_FINAL_REPORT_TCL = $(RSMP_FLOW)/final_rc.tcl

@@ -1,12 +1,3 @@
-# The overflow lies in vertical tracks across the middle band of the die, so the vertical layers above M3 keep more
-# of their capacity; M2, where most pins are reached, keeps the platform's reduction.
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.20
-set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M5 0.10
-set_global_routing_layer_adjustment M6 0.10
-set_global_routing_layer_adjustment M7 0.05
-
 # the tree's non-default rules are dropped, since the router otherwise spends its congestion rounds taking them
 # off one net at a time
 set stripped 0
@@ -17,3 +8,17 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "pre_grt: non-default rule taken off $stripped nets"
+
+# No repair runs after the first round (repair at global route is skipped), so the flow's incremental rounds have
+# nothing to reroute. They are left out, because the closing round stops on the overflow that the first round was
+# allowed to keep.
+if {[info commands rsmp_global_route] eq ""} {
+  rename global_route rsmp_global_route
+  proc global_route {args} {
+    if {"-start_incremental" in $args || "-end_incremental" in $args} {
+      puts "pre_grt: incremental round left out: global_route $args"
+      return
+    }
+    uplevel 1 [list rsmp_global_route {*}$args]
+  }
+}

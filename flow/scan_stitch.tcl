@@ -33,7 +33,8 @@ foreach inst [$block getInsts] {
 }
 set order {}
 foreach tree [lsort [dict keys $flops]] {
-  foreach entry [lsort -integer -index 1 [lsort -integer -index 0 [dict get $flops $tree]]] {
+  # the band is the major key, so it is sorted last: lsort is stable
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops $tree]]] {
     lappend order [list $tree [lindex $entry 2]]
   }
   puts "scan: [llength [dict get $flops $tree]] flops on [string map {u_clocks. {}} $tree]"
