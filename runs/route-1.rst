@@ -46,7 +46,7 @@ height. Measured on the cts-1 database:
      - chains by band
    * - scan links, vertical length
      - 727,015 um
-     - about 11,000 um
+     - not measured
    * - scan links, total length
      - 739,272 um
      - 47,067 um
