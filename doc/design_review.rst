@@ -77,7 +77,7 @@ so, and the item is listed in ``signoff/pending``.
        while ``eq_valid`` is 1); ``make reset-sim``, a four-state Icarus run of
        the gate-level netlist from power-up through six reset sequences, with
        no control output unknown (placed netlist, run cts-1; the routed
-       netlist in run route-1).
+       netlist in run route-2).
    * - R8
      - A gated slot sequencer loses cycles in idle spans and moves later blocks
        off the clk_qtr edge; ``div_sync`` while running shortens a clk_qtr
@@ -93,9 +93,9 @@ so, and the item is listed in ``signoff/pending``.
      - serious
      - The flow's SDC leaves ``scan_mode`` and ``scan_en`` free; divided clocks
        come from root gates, so shift needs no bypass; lockup latches.
-     - Sign-off shift mode at FF (run route-1) and ``make scan-shift``, the
+     - Sign-off shift mode at FF (run route-2) and ``make scan-shift``, the
        shift of all eight chains, passing on the placed and clock-tree
-       netlists (run cts-1) and run on the routed netlist in run route-1.
+       netlists (run cts-1) and run on the routed netlist in run route-2.
    * - R10
      - A ratio taken at slot start makes the first block of the new ratio
        wait for the drain, above 200 cycles.
@@ -138,7 +138,7 @@ so, and the item is listed in ``signoff/pending``.
      - ``make clock-report``: 38 ps of skew at the ratio paths at SS on the
        clock-tree database (run cts-1), after the divided trees were balanced
        to the clk_core registers; the stock tree had given about 500 ps.
-       Setup and hold of those paths in the sign-off run of route-1.
+       Setup and hold of those paths in the sign-off run of route-2.
    * - R15
      - At ratio 1 a bin-buffer macro gets a read and a write in one cycle.
      - moderate

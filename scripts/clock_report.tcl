@@ -38,7 +38,8 @@ if {$step eq "extract"} {
     puts "clock_report: parasitics none, $design has no routed net"
     exit 0
   }
-  # the technology LEF has no via resistance, the platform's RC settings give it
+  # the technology LEF has no via resistance, the platform's RC settings give it; they need the units of a library
+  read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_*.lib*] 0]
   source $platform/setRC.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules

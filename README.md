@@ -38,44 +38,34 @@ signed off.
     make ci
 
 This runs the model's unit tests and checks the committed vectors against the
-model, `signoff run signoff/rsmp.toml --only lock,design,bench,mutants`, the
-flow through placement, `signoff run --early` on the placed database, and the
-floorplan and scan check (which is also shown to reject a bad floorplan).
+model, `signoff run signoff/rsmp.toml --only lock,design,bench,coverage,mutants`,
+the flow through placement, `signoff run --early` on the placed database, and
+the floorplan and scan check (which is also shown to reject a bad floorplan).
 `.ci/run` calls it with 12 threads; it took 45 minutes in run place-4, more
 than the 20 minutes aimed at, most of it in placement.
 
+`make signoff` builds the whole flow from the committed files to GDS, runs
+`signoff run signoff/rsmp.toml` (every check, both modes) and then the
+project's own measurements, each also on a bad input that it must reject. It
+takes several hours. Every miss stands in `signoff/pending` with its figure.
+
+| target | what it measures |
+| --- | --- |
+| `make clock-report` | skew within each domain and at the ratio paths, insertion from the `clk_core` pin, at SS, TT and FF in both modes |
+| `make power` | idle and full-load standard-cell power at TT with activity from a gate-level simulation of the workload |
+| `make design-shares` | flops behind clock gates, SLVT share, utilization and outline |
+| `make scan-shift` | a pattern shifted through all eight chains of the netlist |
+| `make reset-sim` | a four-state Icarus simulation from power-up, no control output unknown after reset |
+
 Other targets: `make model` (vectors and accuracy), `make bench` (the twelve
 testbench runs), `make bench-36` (the same at `BLOCK_POINTS` 36), `make synth`,
-`make place`, `make block-points` (first synthesis at both block sizes),
-`make signoff`.
+`make place`, `make cts`, `make route`, `make block-points` (first synthesis
+at both block sizes), `make picture STAGE=...`, `make restitch` (the one-off
+re-stitch of run route-1's database).
 
-## Targets and results
+## RTL freeze
 
-| target | limit | result | from |
-| --- | --- | --- | --- |
-| clk_core setup at SS after placement | within -50 ps at this stage | -14.0 ps, 93 endpoints | run place-5 |
-| clk_half, clk_qtr setup at SS after placement | met | +171.0 ps, +409.5 ps | run place-5 |
-| latency, clk_core cycles | at most 200 | 181 at ratio 4/3, 193 with a carry of +3 | bench, commit 08d2b3c |
-| input rate at ratio 4/3, scaled by 48/36 | at least 1.5 | 1.125 x 48/36 = 1.5 | bench workload run, run place-4 |
-| output rate at ratio 4/3, scaled by 48/36 | at least 2.0 | 1.5 x 48/36 = 2.0 | bench workload run, run place-4 |
-| testbench on RTL | every run passes | 12 of 12 | run place-4 |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 (survivors in runs/bench-1.rst) | runs bench-1, place-4 |
-| cells at synthesis | about 50,000 planned, 150,000 allowed | 133,765 | run place-5 |
-| starting utilization and outline | 54%, 2:3 | 53.8%, core 145.64 x 218.43 um | run place-5 |
-| hold, skew, insertion delay, idle power, clock-gate and SLVT shares, IR drop, DRC, LVS | as the requirements state | not measured yet | |
-
-## Status
-
-Done: the specification and interface, the review table, the bit-exact model
-and its accuracy report, the full RTL at both block sizes, the self-checking
-testbench (12 runs, all passing at `BLOCK_POINTS` 48), mutants, constraints for
-both modes, and the flow through placement with scan stitched, the early
-sign-off checks passing (place-4) and clk_core at -14 ps after placement
-(place-5).
-
-Open: the design has no clock tree, routing, GDS or whole sign-off run yet, so it is not
-signed off. Coverage, the four-state reset simulation, the scan shift
-simulation, power and the project's own measurement scripts are still to come.
-At `BLOCK_POINTS` 36 the `returns` run fails in the testbench's own splitting
-of a large return sum (runs/bench-1.rst). The cell count is 2.6 times the
-plan's 50,000 (runs/synth-1.rst).
+The RTL is frozen at commit ce8dcf8 (runs/rtl-freeze.rst), with the outline
+fixed in `flow/config.mk`: die 149.958 x 224.91 um, core 145.638 x 218.43 um,
+both 2:3. Later RTL changes need a reason from a report, a review finding or a
+failing test.
