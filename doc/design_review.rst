@@ -76,8 +76,8 @@ so, and the item is listed in ``signoff/pending``.
      - ``+test=resets`` (``rst_n`` in each clk_core cycle of a clk_qtr period
        while ``eq_valid`` is 1); ``make reset-sim``, a four-state Icarus run of
        the gate-level netlist from power-up through six reset sequences, with
-       no control output unknown (placed netlist, run cts-1; the routed
-       netlist in run route-2).
+       no control output unknown on the placed netlist and on the routed
+       netlist of run route-2.
    * - R8
      - A gated slot sequencer loses cycles in idle spans and moves later blocks
        off the clk_qtr edge; ``div_sync`` while running shortens a clk_qtr
@@ -93,9 +93,9 @@ so, and the item is listed in ``signoff/pending``.
      - serious
      - The flow's SDC leaves ``scan_mode`` and ``scan_en`` free; divided clocks
        come from root gates, so shift needs no bypass; lockup latches.
-     - Sign-off shift mode at FF (run route-2) and ``make scan-shift``, the
-       shift of all eight chains, passing on the placed and clock-tree
-       netlists (run cts-1) and run on the routed netlist in run route-2.
+     - Sign-off shift mode at FF in run route-2: setup +4,739 ps, hold -4.0 ps
+       on five scan links (listed in ``signoff/pending``). ``make
+       scan-shift``: all eight chains shift on the routed netlist of route-2.
    * - R10
      - A ratio taken at slot start makes the first block of the new ratio
        wait for the drain, above 200 cycles.
@@ -126,19 +126,22 @@ so, and the item is listed in ``signoff/pending``.
      - serious
      - Pin at mid-height on the west edge; a strong root gate; leaf gates that
        drive their flops unbuffered; a per-stage budget.
-     - ``make clock-report``: 514 ps at SS on the clock-tree database (run
-       cts-1), over the limit, and listed in ``signoff/pending``. The pin,
-       mux and root gate take about 190 ps against the 100 ps budgeted.
+     - ``make clock-report`` on the routed database of run route-2: 489.8 ps
+       at SS and 371.2 ps at TT, over the limit, listed in
+       ``signoff/pending``. The pin, mux and root gate take 183 ps against the
+       100 ps budgeted.
    * - R14
      - A divider flop and bypass mux on clk_qtr's path only give 103 ps of
        skew at ratio paths.
      - serious
      - Every domain passes through one root gate of the same cell; divided
        clocks are generated on the gate outputs.
-     - ``make clock-report``: 38 ps of skew at the ratio paths at SS on the
-       clock-tree database (run cts-1), after the divided trees were balanced
-       to the clk_core registers; the stock tree had given about 500 ps.
-       Setup and hold of those paths in the sign-off run of route-2.
+     - ``make clock-report`` on the routed database of run route-2: 38.9 ps
+       of skew at the ratio paths at SS, after the divided trees were balanced
+       to the clk_core registers (the stock tree had given about 500 ps, run
+       cts-1). The sign-off run of route-2 meets setup on clk_half and clk_qtr
+       at SS (+88.7 and +130.9 ps) and hold on them at FF (+13.7 and +12.7
+       ps).
    * - R15
      - At ratio 1 a bin-buffer macro gets a read and a write in one cycle.
      - moderate

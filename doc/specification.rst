@@ -614,8 +614,10 @@ and 133,765 cells and 17,111 um2 after the multipliers were pipelined (place-5).
 Two thirds of the engines' cells are the twiddle multipliers that the exact
 per-stage arithmetic needs, and every flop is a DFFHQNx1 with an inverter behind
 it, since the one flop with a true output has no scan twin. At 54% and 2:3 the
-core is 145.6 x 218.4 um in run place-5. The outline follows the
-synthesized area until RTL freeze and is then fixed in the flow configuration.
+core is 145.638 x 218.43 um (run place-5). The outline was fixed at RTL freeze
+in the flow configuration: the core inside margins of 2.16 um at the sides and
+3.24 um at top and bottom, so that the die, 149.958 x 224.91 um, is 2:3 as
+well.
 
 - Pins: west ``smp_*`` centred on the framer macros with ``clk_core`` at
   mid-height among them, east ``eq_*`` and ``tph_*`` along the gearbox, south
@@ -631,7 +633,11 @@ synthesized area until RTL freeze and is then fixed in the flow configuration.
   centre.
 - Power grid: M1 and M2 rails, M5 and M6 straps, M8 and M9 straps above the
   signal layers, whose M9 straps are the block's supply pins. Macros get M5
-  straps across their M4 pins. Signal routing stays on M1 to M7.
+  straps across their M4 pins. Signal routing stays on M1 to M7. Both M8
+  straps of a pair lie in the gap between two M6 pairs, so that the stacks
+  from M5 to M8 of either net land clear of the other net's M6.
+- Scan chains are stitched band by band (bands of 10.8 um, serpentine within
+  a band), so that a chain's links are short and horizontal.
 
 Power
 -----

@@ -1,11 +1,12 @@
 Runs
 ====
 
-Every run of the flow on the whole design. Slack is at the slow corner with
-ideal clocks against the flow constraints as they stood after place-1 (the reset bound to
-eq_valid corrected); hold
-is the worst at the fast corner. Overflow is the placer's weighted routing
-congestion. Area is the cells' at synthesis, SRAMs included.
+Every run of the flow on the whole design. Up to place-5, slack is at the slow
+corner with ideal clocks against the flow constraints as they stood after
+place-1 (the reset bound to eq_valid corrected), hold is the worst at the fast
+corner, and overflow is the placer's weighted routing congestion. From cts-1
+on, slack is with the built tree (route-2: the sign-off run's), and overflow is
+global routing's. Area is the cells' at synthesis, SRAMs included.
 
 .. list-table::
    :header-rows: 1
@@ -113,6 +114,29 @@ congestion. Area is the cells' at synthesis, SRAMs included.
      - not read
      - not routed
      - cts-1.rst
+
+   * - route-1
+     - global route
+     - 133,765
+     - 17,111
+     - 145.64 x 218.43
+     - not read
+     - not read
+     - not read
+     - 15,480 (88,009 at 0.25)
+     - not routed
+     - route-1.rst
+   * - route-2
+     - GDS, sign-off run
+     - 133,765
+     - 17,111
+     - 145.64 x 218.43
+     - -134.0 (sign-off)
+     - -9,958
+     - -5.8
+     - 0
+     - 0 router, 67 deck
+     - route-2.rst
 
 clk_half, clk_qtr and scan_clk have positive slack in every placed run (at
 least +189, +410 and +4,870 ps).

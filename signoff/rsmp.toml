@@ -49,15 +49,12 @@ scheme = "static"
 from = ["scan_mode", "scan_en"]
 reason = "test controls, held by the tester for a whole mode: scan_mode selects the root clock and bypasses the reset synchronizers, scan_en selects the scan path and opens every clock gate"
 
-# the tester holds the functional inputs still while it shifts
-[[crossing]]
-scheme = "other"
-from = ["smp_data", "smp_valid", "tph_phase", "tph_valid", "s_axi_awaddr", "s_axi_awvalid", "s_axi_wdata", "s_axi_wstrb",
-  "s_axi_wvalid", "s_axi_bready", "s_axi_araddr", "s_axi_arvalid", "s_axi_rready"]
-modes = ["shift"]
-reason = "functional inputs are held still by the tester during shift, and only scan data moves between scan_clk edges"
-
 # structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, clocked with the flop before them where a chain moves to another clock tree; transparent only in shift mode"
+
 [[allow]]
 what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
