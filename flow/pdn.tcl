@@ -19,7 +19,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # default via arrays break the cut spacing above M6
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# seven cuts a stack keep its M6 and M7 pads at 0.52 um, under the deck's 0.64 um limit on their height (M6.W.2)
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs: M5 straps across their M4 supply pins, joined to the M6 straps
