@@ -132,7 +132,13 @@ The project's own scripts on this database:
      - each fails as it must (``make design-shares-bad``, ``clock-report-bad``,
        ``reset-sim-bad``, ``scan-shift-bad``, ``power-bad``)
 
-Two items were configuration faults and are corrected without a new run: the
-lockup latches are now listed under ``[[allow]]``, and the shift-mode crossing
-entry for the functional inputs is removed. Not run: ``make signoff`` end to
+Two items were configuration faults: the lockup latches are now listed under
+``[[allow]]``, and the shift-mode crossing entry for the functional inputs is
+removed. A second whole run on the same database, with that configuration and
+``--record`` (which wrote ``runs/signoff.csv``), ended::
+
+   SIGNOFF OPEN rsmp (not signed off): 20 passed; open: rtl, grid, ir, drc, lvs, slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with structure and crossings passing and every failure on ``signoff/pending``. Not run: ``make signoff`` end to
 end from a clean checkout; this database was built stage by stage.
