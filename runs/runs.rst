@@ -138,5 +138,17 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - 0 router, 67 deck
      - route-2.rst
 
+   * - place-6 (CI clone)
+     - placement
+     - 133,765
+     - 17,111
+     - 145.64 x 218.43 (die 2:3)
+     - -48.1 (repair)
+     - -5,226
+     - not read
+     - 1.074
+     - not routed
+     - place-6.rst
+
 clk_half, clk_qtr and scan_clk have positive slack in every placed run (at
 least +189, +410 and +4,870 ps).
