@@ -142,3 +142,9 @@ removed. A second whole run on the same database, with that configuration and
 
 with structure and crossings passing and every failure on ``signoff/pending``. Not run: ``make signoff`` end to
 end from a clean checkout; this database was built stage by stage.
+
+After this run the grid's stacks from M5 to M8 were capped at seven cuts
+(commit 124907b): a floorplan of the frozen outline then has M6 pads of 0.054
+x 0.522 um, under the 0.64 um of M6.W.2, and keeps its 665 VSS stacks. The deck
+has not judged it, and V7.M7.EN.1 was not looked into.
+

@@ -150,5 +150,8 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - not routed
      - place-6.rst
 
+Testbench runs are recorded in bench-1, bench-2 and bench-3; the RTL freeze in
+rtl-freeze.
+
 clk_half, clk_qtr and scan_clk have positive slack in every placed run (at
 least +189, +410 and +4,870 ps).

@@ -96,8 +96,8 @@ unless stated.
 | four-state reset simulation | no control output unknown | 0 unknown in six sequences, pass | run route-2, `make reset-sim` |
 | static IR drop | at most 3% | VDD 9.36%, VSS cut off | run route-2 |
 | DRC, LVS | clean | 67 DRC markers in two grid rules; VSS open | run route-2 |
-| latency, clk_core cycles | at most 200 | 181 at ratio 4/3, 193 with a carry of +3 | bench |
-| input and output rate at 4/3, scaled by 48/36 | at least 1.5 and 2.0 | 1.5 and 2.0 | bench, sign-off goals of route-2 |
+| latency, clk_core cycles | at most 200 | 181 at ratio 4/3, 193 with a carry of +3 | runs bench-3, route-2 |
+| input and output rate at 4/3, scaled by 48/36 | at least 1.5 and 2.0 | 1.5 and 2.0 | run route-2 (sign-off goals) |
 | testbench | every run passes on RTL and on the final netlist | 12 of 12 (bench and gatesim pass) | run route-2 |
 | coverage | 90% of lines and branches | 100% and 100% | run route-2 |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | run route-2 |
