@@ -20,3 +20,9 @@ item (53.8% at synthesis, 59.0% after placement, pins and macros as planned),
 while rejecting the bad floorplan case. The clock tree and routing were not run
 on this database; the grid script's cap on stack cuts (commit 124907b) came
 after it.
+
+A second clean clone, of commit 1cdf1c0 (the capped grid stacks included),
+passed ``.ci/run`` with an empty HOME in 3,017 seconds (50 minutes), again
+with the early run and the floorplan check passing. Both CI runs exceed the
+20 minutes aimed at; synthesis, placement and the mutants take most of it.
+

@@ -45,8 +45,9 @@ This runs the model's unit tests and checks the committed vectors against the
 model, `signoff run signoff/rsmp.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement, `signoff run --early` on the placed database, and
 the floorplan and scan check (which is also shown to reject a bad floorplan).
-`.ci/run` calls it with 12 threads; it took 46 minutes from a clean clone in
-run place-6, more than the 20 minutes aimed at, most of it in placement.
+`.ci/run` calls it with 12 threads; from a clean clone with an empty HOME it
+passed in 46 and 50 minutes (run place-6, commits 5767104 and 1cdf1c0), more
+than the 20 minutes aimed at, most of it in synthesis, placement and mutants.
 
 `make signoff` builds the whole flow from the committed files to GDS, runs
 `signoff run signoff/rsmp.toml` (every check, both modes) and then the
