@@ -163,6 +163,8 @@ foreach round {1 2} {
 }
 unset_case_analysis [get_ports scan_mode]
 
+# slew and load on the enables of the leaf gate clones, which no repair has seen yet
+repair_design
 repair_timing_helper
 detailed_placement
 check_placement -verbose
