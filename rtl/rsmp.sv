@@ -117,6 +117,7 @@ module rsmp (
   logic        rot_first;
   logic        rot_last;
   logic [4:0]  rot_index;
+  logic [4:0]  rot_index_early;
   logic [27:0] rot_data0;
   logic [27:0] rot_data1;
   logic [1:0]  rot_ratio;
@@ -304,6 +305,7 @@ module rsmp (
     .rot_first(rot_first),
     .rot_last(rot_last),
     .rot_index(rot_index),
+    .rot_index_early(rot_index_early),
     .rot_data0(rot_data0),
     .rot_data1(rot_data1),
     .rot_ratio(rot_ratio),
@@ -318,6 +320,7 @@ module rsmp (
     .rot_first(rot_first),
     .rot_last(rot_last),
     .rot_index(rot_index),
+    .rot_index_early(rot_index_early),
     .rot_data0(rot_data0),
     .rot_data1(rot_data1),
     .rot_ratio(rot_ratio),

@@ -8,6 +8,7 @@ module rsmp_ifft
   input  logic rot_first,
   input  logic rot_last,
   input  logic [4:0] rot_index,
+  input  logic [4:0] rot_index_early,
   input  logic [27:0] rot_data0,
   input  logic [27:0] rot_data1,
   input  logic [1:0] rot_ratio,
@@ -61,6 +62,16 @@ module rsmp_ifft
   logic [15:0] difference_sum;
   logic [9:0] split_tag;
 
+  // The table is read a cycle early for every ratio, from the index before its last delay stage, so that the split
+  // stage only selects by ratio. Read at the split stage, the index fanned out over the whole table and missed setup.
+  logic [38:0] ratio_entries [3];
+
+  always_ff @(posedge clk) begin
+    for (int ratio = 0; ratio < 3; ratio++) begin
+      ratio_entries[ratio] <= SPLIT_TABLE[(ratio*32+32'(rot_index_early))*39 +: 39];
+    end
+  end
+
   always_ff @(posedge clk) begin
     sum_i <= 15'(signed'(rot_data0[13:0])) + 15'(signed'(rot_data1[13:0]));
     sum_q <= 15'(signed'(rot_data0[27:14])) + 15'(signed'(rot_data1[27:14]));
@@ -68,7 +79,7 @@ module rsmp_ifft
     difference_q <= 15'(signed'(rot_data0[27:14])) - 15'(signed'(rot_data1[27:14]));
     difference_sum <= 16'(signed'(rot_data0[13:0])) + 16'(signed'(rot_data0[27:14]))
                     - 16'(signed'(rot_data1[13:0])) - 16'(signed'(rot_data1[27:14]));
-    split_entry <= SPLIT_TABLE[(32'(rot_ratio)*32+32'(rot_index))*39 +: 39];
+    split_entry <= ratio_entries[rot_ratio];
     if (!reset_n)
       split_tag <= '0;
     else

@@ -19,6 +19,7 @@ module rsmp_ramp
   output logic        rot_first,
   output logic        rot_last,
   output logic [4:0]  rot_index,
+  output logic [4:0]  rot_index_early,
   output logic [27:0] rot_data0,
   output logic [27:0] rot_data1,
   output logic [1:0]  rot_ratio,
@@ -449,6 +450,7 @@ module rsmp_ramp
   assign rot_first = stage_first[STAGES-1];
   assign rot_last = stage_last[STAGES-1];
   assign rot_index = stage_index[STAGES-1];
+  assign rot_index_early = stage_index[STAGES-2];
 
   assign busy = |stage_valid;
 
