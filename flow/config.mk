@@ -53,7 +53,7 @@ export POST_RESIZE_TCL = $(RSMP_FLOW)/place_repair.tcl
 export PRE_CTS_TCL = $(RSMP_FLOW)/pre_cts.tcl
 # Trees are built below the root gates and the free root buffer only, so the scan mux drives the root gates
 # directly, and leaf gates drive their registers unbuffered. Branches are balanced after the tree in POST_CTS_TCL.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL \
   -sink_clustering_size 30 -sink_clustering_max_diameter 50 -clk_nets {clk_free clk_gated clk_half clk_qtr} -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RSMP_FLOW)/post_cts.tcl

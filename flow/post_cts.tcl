@@ -1,4 +1,3 @@
-# SRAM clock pins onto the nearest leaf buffer of the tree that now drives their net
 set block [ord::get_db_block]
 proc tree_leaves {net} {
   set leaves {}
@@ -29,12 +28,15 @@ proc tree_leaves {net} {
   }
   return $leaves
 }
+# each SRAM gets a buffer of its own beside its clock pin, driven from the input of the nearest leaf buffer, so that
+# it is clocked with that leaf's registers and the leaf net keeps its length
+set sram_buffer_master [[$block getDataBase] findMaster $::clock_buffer_master]
 foreach entry $::sram_clocks {
   lassign $entry name net_name
   set inst [$block findInst $name]
-  set box [$inst getBBox]
-  set pin_x [$box xMin]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set pin_box [[$inst findITerm clk] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best ""
   foreach leaf [tree_leaves [$block findNet $net_name]] {
     set driver [$leaf getFirstOutput]
@@ -51,9 +53,23 @@ foreach entry $::sram_clocks {
   if {$best eq ""} {
     error "post_cts: no leaf of $net_name drives a register"
   }
-  [$inst findITerm clk] connect $best
-  puts "post_cts: $name clock on [$best getName], driver [format %.1f [expr {$best_distance / 1000.0}]] um away"
+  set leaf_driver [[$best getFirstOutput] getInst]
+  set source $best
+  if {[string match BUF* [[$leaf_driver getMaster] getName]]} {
+    set source [[$leaf_driver findITerm A] getNet]
+  }
+  set buffer [odb::dbInst_create $block $sram_buffer_master "[$inst getName]_clock_buffer"]
+  set sram_net [odb::dbNet_create $block "[$inst getName]_clock"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $sram_net
+  [$inst findITerm clk] connect $sram_net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "post_cts: $name clock buffer fed from [$source getName], beside leaf [$best getName] [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
+global_connect
+detailed_placement
 
 # port budgets follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
@@ -126,7 +142,7 @@ proc delay_branch {root_name inst_name pin_name count} {
   set location [[$block findInst $inst_name] getLocation]
   for {set index 0} {$index < $count} {incr index} {
     set serial [incr ::balance_serial]
-    set buffer [odb::dbInst_create $block [[$block getDataBase] findMaster BUFx12_ASAP7_75t_L] "clkbalance_$serial"]
+    set buffer [odb::dbInst_create $block [[$block getDataBase] findMaster $::clock_buffer_master] "clkbalance_$serial"]
     set net [odb::dbNet_create $block "clkbalance_net_$serial"]
     $net setSigType CLOCK
     set input [$load getNet]

@@ -18,7 +18,10 @@ set mux_input [[$block findInst u_clocks.u_scan_mux.u_mux] findITerm A1]
 if {[$mux_input getNet] ne $port_net} {
   error "root cluster: clk_core does not reach the scan mux on A1"
 }
-set pin_buffer [odb::dbInst_create $block [[$block getDataBase] findMaster BUFx12_ASAP7_75t_L] clk_core_pin_buffer]
+# The clock path is built from SLVT cells, since with LVT the insertion from the pin was 490 ps against the
+# 350 ps limit (run route-2).
+set ::clock_buffer_master BUFx12_ASAP7_75t_SL
+set pin_buffer [odb::dbInst_create $block [[$block getDataBase] findMaster $::clock_buffer_master] clk_core_pin_buffer]
 set pin_net [odb::dbNet_create $block clk_core_pin]
 $pin_net setSigType CLOCK
 $mux_input disconnect
@@ -85,9 +88,20 @@ if {[llength $counter] != 2} {
 place_root_cell [lindex $counter 0] -1.0 2.16
 place_root_cell [lindex $counter 1] -1.0 -2.16
 
+# scan mux and every clock gate in SLVT
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG*_ASAP7_75t_L $master] || [$inst getName] eq "u_clocks.u_scan_mux.u_mux"} {
+    $inst swapMaster [[$block getDataBase] findMaster [regsub {_75t_L$} $master _75t_SL]]
+    incr swapped
+  }
+}
+puts "pre_cts: $swapped clock path cells swapped to SLVT"
+
 # the ungated root sinks move behind a buffer of their own, so the mux drives the three root gates directly
 set root_net [$block findNet clk_root]
-set free_buffer [odb::dbInst_create $block [[$block getDataBase] findMaster BUFx12_ASAP7_75t_L] clk_free_buffer]
+set free_buffer [odb::dbInst_create $block [[$block getDataBase] findMaster $::clock_buffer_master] clk_free_buffer]
 set free_net [odb::dbNet_create $block clk_free]
 $free_net setSigType CLOCK
 foreach pin [$root_net getITerms] {
