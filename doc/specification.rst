@@ -305,7 +305,9 @@ A radix-2 decimation-in-frequency first stage splits the block. With a = bin q
 and b = bin q + K/2 after the ramp, lane 0 takes sat(a + b, 16) and lane 1 takes
 sat(a - b, 16) for q = 0, else sat(rnd((a - b)·W, 11), 16) with the inverse
 twiddle of exponent q on length K. Each lane runs the inverse stage list of size
-K/2. Lane 0 gives the even outputs and lane 1 the odd outputs, so each cycle
+K/2. The split factors come from a table indexed by ratio and q. It is read a
+cycle ahead for all three ratios, from the index before the ramp's last delay
+stage, and the split stage only selects by ratio. Lane 0 gives the even outputs and lane 1 the odd outputs, so each cycle
 emits the adjacent pair (2j, 2j+1), with j in digit-reversed order.
 
 Output
@@ -553,6 +555,9 @@ Clock tree
 The tree is built after placement by the flow's clock hooks
 (``flow/pre_cts.tcl`` and ``flow/post_cts.tcl``):
 
+Every cell on the clock path (buffers, the scan mux and all clock gates) is
+SLVT, since with LVT the insertion from the pin was 490 ps (run route-2).
+
 1. A BUFx12 at the ``clk_core`` pin drives the wire to the root cluster.
 2. The scan mux, the three root gates, their enable flops and the divider
    counter are placed in the gap at the middle of the bin-buffer column. The
@@ -569,9 +574,9 @@ The tree is built after placement by the flow's clock hooks
    mean arrival of the latest branch, so that the registers of all three
    domains, those behind leaf gates included, see the clock together. This is
    where the ratio-path registers are balanced.
-6. The SRAM clock pins are held out of the tree builder and then joined to the
-   nearest leaf buffer of their own tree, so that they are clocked with the
-   registers around them.
+6. The SRAM clock pins are held out of the tree builder. Each then gets a
+   BUFx12 beside its pin, fed from the same net as the nearest leaf buffer of
+   its own tree, so that it is clocked with the registers around it.
 
 Resets
 ~~~~~~
@@ -631,11 +636,13 @@ well.
 - Logic follows in bands west to east: framer, forward engine, mapper and ramp,
   inverse engine, reorder and gearbox. The clock root cluster is at the die
   centre.
-- Power grid: M1 and M2 rails, M5 and M6 straps, M8 and M9 straps above the
-  signal layers, whose M9 straps are the block's supply pins. Macros get M5
-  straps across their M4 pins. Signal routing stays on M1 to M7. Both M8
-  straps of a pair lie in the gap between two M6 pairs, so that the stacks
-  from M5 to M8 of either net land clear of the other net's M6.
+- Power grid: M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps
+  (0.544 um) and M8 straps at 10.8 um, and M9 straps at 21.6 um, which are the
+  block's supply pins. Macros get M5 straps across their M4 pins, joined to
+  the M6 straps beside them. The M7 straps take that current up to M8 at every
+  M6 crossing. Signal routing stays on M1 to M7. Both M8 straps of a pair lie
+  in the gap between two M6 pairs, so that the stacks from M5 to M8 of either
+  net land clear of the other net's M6.
 - Scan chains are stitched band by band (bands of 10.8 um, serpentine within
   a band), so that a chain's links are short and horizontal.
 
@@ -648,6 +655,6 @@ the divider counter, the slot sequencer, the gate enables, the framer's input
 stage and the clk_half and clk_qtr trees up to their leaf gates keep toggling.
 Full load is the ratio 4/3 workload. Idle standard-cell power must stay at most
 15% of full load, and at least 90% of flops sit behind clock gates. LVT is the
-primary threshold (flops and clock buffers); SLVT is used only on the twiddle
-and ramp multipliers and the bin-buffer read paths, at most 35% of instances;
-RVT goes on paths with slack.
+primary threshold (flops); SLVT is used on the clock path, the twiddle and ramp
+multipliers and the bin-buffer read paths, at most 35% of instances; RVT goes
+on paths with slack.
