@@ -147,7 +147,35 @@ if {$spef ne ""} {
   if {![regexp {Found (\d+) unannotated drivers} $text -> none] || ![regexp {Found (\d+) partially unannotated} $text -> part]} {
     stop "no parasitic annotation report"
   }
-  set unannotated [expr {$none + $part}]
+  # a driver whose net has no load (a dummy clock load's output, an unused SRAM bit or input port) has no wire to
+  # annotate, so it is listed but not counted
+  set dangling 0
+  set listed 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^Found (\d+) partially} $line]} {
+      break
+    }
+    if {![regexp {^ (\S+)$} $line -> name]} {
+      continue
+    }
+    incr listed
+    if {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } elseif {[get_pins -quiet $name] ne ""} {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+    } else {
+      continue
+    }
+    if {$net eq ""} { continue }
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+      [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {[llength $loads] == 0} { incr dangling }
+  }
+  if {$listed != $none} {
+    stop "parasitic annotation report lists $listed of $none unannotated drivers"
+  }
+  set unannotated [expr {$none - $dangling + $part}]
+  puts "clock_report: $none drivers without parasitics, $dangling of them without a load"
   if {$unannotated} { puts $text }
 }
 
