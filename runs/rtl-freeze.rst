@@ -39,3 +39,25 @@ Known at the freeze: at ``BLOCK_POINTS`` 36 the ``returns`` run fails in the
 testbench's own splitting of a large return sum (runs/bench-1.rst), and the
 RTL's assertions in ``rsmp_framer`` and ``rsmp_bin_mapper`` can fire from a
 random start before reset acts.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+     - checks after it
+   * - 899d13d
+     - The inverse engine reads its split table a cycle early for all three
+       ratios, from the ramp's index before its last delay stage
+       (``rot_index_early``), and the split stage selects by ratio.
+     - Run route-2 missed setup at SS by 134 ps from ``rot_index[3]`` to
+       ``u_ifft.split_entry[29]``, through seven fan-out buffers, and the same
+       endpoints were the worst after placement (place-5, place-6).
+     - ``signoff run --only lock,design,bench,coverage,mutants``: 12 of 12
+       runs bit-exact, 100% of lines and branches, mutants 29 of 30 and 18 of
+       20, latency 144 to 193 cycles as before; setup after the tree met at
+       SS in run route-4.

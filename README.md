@@ -73,7 +73,9 @@ re-stitch of run route-1's database).
 The RTL is frozen at commit ce8dcf8 (runs/rtl-freeze.rst), with the outline
 fixed in `flow/config.mk`: die 149.958 x 224.91 um, core 145.638 x 218.43 um,
 both 2:3. Later RTL changes need a reason from a report, a review finding or a
-failing test.
+failing test. One change followed, at commit 899d13d: the inverse engine reads
+its split table a cycle early, since route-2 missed setup there by 134 ps
+(runs/rtl-freeze.rst).
 
 ## Targets and results
 
