@@ -66,7 +66,10 @@ set_output_delay {*}$half_outside -min 0 $axi_outputs
 # scan, north
 set scan_outside [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_outside -max 3000 [get_ports {scan_in[*] scan_en}]
-set_input_delay {*}$scan_outside -min 0 [get_ports {scan_in[*] scan_en}]
+# The flow repairs hold on the scan inputs against 25 ps less input delay than sign-off gives them, because their
+# first flops can be clocked 40 ps after the mean arrival that the budget follows (run route-3: -2.3 ps at FF).
+set_input_delay {*}$scan_outside -min -25 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_outside -min 0 [get_ports {scan_en}]
 set_output_delay {*}$scan_outside -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
 

@@ -58,6 +58,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RSMP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
+# routing cost route-3 16 ps of the setup slack that the repair after the tree had just met
+export SETUP_SLACK_MARGIN = 25
 export TNS_END_PERCENT = 100
 
 # routing

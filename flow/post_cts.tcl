@@ -68,6 +68,43 @@ foreach entry $::sram_clocks {
   $buffer setPlacementStatus PLACED
   puts "post_cts: $name clock buffer fed from [$source getName], beside leaf [$best getName] [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
+# A register far from its leaf buffer gets a buffer of its own beside it, on the root net of its tree, and the
+# balancing below delays that branch like any other. A reset synchronizer stage at the die centre had been put on a
+# clk_qtr leaf 75 um away, with 75 ps of clock slew at TT (run route-3).
+set far_distance [expr {50 * [$block getDbUnitsPerMicron]}]
+set far_sinks 0
+foreach root_name {clk_gated clk_free clk_half clk_qtr} {
+  set root_net [$block findNet $root_name]
+  foreach leaf [tree_leaves $root_net] {
+    set driver [$leaf getFirstOutput]
+    if {$leaf eq $root_net || $driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    foreach pin [$leaf getITerms] {
+      set inst [$pin getInst]
+      if {![$pin isInputSignal] || ![string match {[SD][DF]F*} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_distance} {
+        continue
+      }
+      set buffer [odb::dbInst_create $block $sram_buffer_master "[$inst getName]_clock_buffer"]
+      set sink_net [odb::dbNet_create $block "[$inst getName]_clock"]
+      $sink_net setSigType CLOCK
+      $pin disconnect
+      $pin connect $sink_net
+      [$buffer findITerm A] connect $root_net
+      [$buffer findITerm Y] connect $sink_net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      puts "post_cts: [$inst getName] on a buffer of its own from $root_name, leaf [$leaf getName] [format %.1f [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}]] um away"
+      incr far_sinks
+    }
+  }
+}
+puts "post_cts: $far_sinks registers far from their leaf"
 global_connect
 detailed_placement
 
@@ -179,8 +216,9 @@ foreach round {1 2} {
 }
 unset_case_analysis [get_ports scan_mode]
 
-# slew and load on the enables of the leaf gate clones, which no repair has seen yet
-repair_design
+# Slew and load on the enables of the leaf gate clones, which no repair has seen yet. The margin is for the routed
+# wires: without it the clones' scan-enable pins ended at 0.351 ns against 0.32 (run route-3).
+repair_design -slew_margin 20
 repair_timing_helper
 detailed_placement
 check_placement -verbose
