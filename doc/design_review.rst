@@ -77,7 +77,7 @@ so, and the item is listed in ``signoff/pending``.
        while ``eq_valid`` is 1); ``make reset-sim``, a four-state Icarus run of
        the gate-level netlist from power-up through six reset sequences, with
        no control output unknown on the placed netlist and on the routed
-       netlist of run route-2.
+       netlists of runs route-2 and route-3.
    * - R8
      - A gated slot sequencer loses cycles in idle spans and moves later blocks
        off the clk_qtr edge; ``div_sync`` while running shortens a clk_qtr
@@ -93,9 +93,11 @@ so, and the item is listed in ``signoff/pending``.
      - serious
      - The flow's SDC leaves ``scan_mode`` and ``scan_en`` free; divided clocks
        come from root gates, so shift needs no bypass; lockup latches.
-     - Sign-off shift mode at FF in run route-2: setup +4,739 ps, hold -4.0 ps
-       on five scan links (listed in ``signoff/pending``). ``make
-       scan-shift``: all eight chains shift on the routed netlist of route-2.
+     - Sign-off shift mode in run route-3: setup +4,666 ps at SS, hold -2.3
+       ps at FF on one path from ``scan_in[2]`` (listed in
+       ``signoff/pending``; five scan links missed by up to 5.8 ps in
+       route-2). ``make scan-shift``: all eight chains shift on the routed
+       netlists of route-2 and route-3.
    * - R10
      - A ratio taken at slot start makes the first block of the new ratio
        wait for the drain, above 200 cycles.
@@ -126,22 +128,23 @@ so, and the item is listed in ``signoff/pending``.
      - serious
      - Pin at mid-height on the west edge; a strong root gate; leaf gates that
        drive their flops unbuffered; a per-stage budget.
-     - ``make clock-report`` on the routed database of run route-2: 489.8 ps
-       at SS and 371.2 ps at TT, over the limit, listed in
-       ``signoff/pending``. The pin, mux and root gate take 183 ps against the
-       100 ps budgeted.
+     - ``make clock-report`` on the routed database of run route-3: 383.6 ps
+       at SS (mean 351.9 ps) and 289.1 ps at TT, over the limit at SS, listed
+       in ``signoff/pending`` (route-2, with an LVT clock path: 489.8 ps).
+       The pin, mux and root gate take 120 ps to the root gate's clock pin
+       against the 100 ps budgeted for all three.
    * - R14
      - A divider flop and bypass mux on clk_qtr's path only give 103 ps of
        skew at ratio paths.
      - serious
      - Every domain passes through one root gate of the same cell; divided
        clocks are generated on the gate outputs.
-     - ``make clock-report`` on the routed database of run route-2: 38.9 ps
-       of skew at the ratio paths at SS, after the divided trees were balanced
-       to the clk_core registers (the stock tree had given about 500 ps, run
-       cts-1). The sign-off run of route-2 meets setup on clk_half and clk_qtr
-       at SS (+88.7 and +130.9 ps) and hold on them at FF (+13.7 and +12.7
-       ps).
+     - ``make clock-report`` on the routed database of run route-3: 28.9 ps
+       of skew at the ratio paths at SS, with the divided trees balanced to
+       the clk_core registers after the tree (the stock tree had given about
+       500 ps, run cts-1). The sign-off run of route-3 meets setup on clk_half
+       and clk_qtr at SS (+175.3 and +370.0 ps) and hold on them at FF (+10.5
+       and +10.2 ps).
    * - R15
      - At ratio 1 a bin-buffer macro gets a read and a write in one cycle.
      - moderate

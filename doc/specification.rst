@@ -622,7 +622,8 @@ it, since the one flop with a true output has no scan twin. At 54% and 2:3 the
 core is 145.638 x 218.43 um (run place-5). The outline was fixed at RTL freeze
 in the flow configuration: the core inside margins of 2.16 um at the sides and
 3.24 um at top and bottom, so that the die, 149.958 x 224.91 um, is 2:3 as
-well.
+well. The split-table change after the freeze brought synthesis to 115,247
+cells and 15,348 um2, 48% of that core (run route-3).
 
 - Pins: west ``smp_*`` centred on the framer macros with ``clk_core`` at
   mid-height among them, east ``eq_*`` and ``tph_*`` along the gearbox, south

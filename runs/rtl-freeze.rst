@@ -60,4 +60,4 @@ Changes after the freeze
      - ``signoff run --only lock,design,bench,coverage,mutants``: 12 of 12
        runs bit-exact, 100% of lines and branches, mutants 29 of 30 and 18 of
        20, latency 144 to 193 cycles as before; setup after the tree met at
-       SS in run route-4.
+       SS in run route-3.

@@ -150,6 +150,18 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - not routed
      - place-6.rst
 
+   * - route-3
+     - GDS, sign-off run, own scripts (``make signoff``)
+     - 115,247
+     - 15,348
+     - 145.64 x 218.43 (die 2:3)
+     - -15.9 (sign-off)
+     - -573 (sign-off)
+     - -2.3 (shift)
+     - 0
+     - 0 router, 0 deck
+     - route-3.rst
+
 Testbench runs are recorded in bench-1, bench-2 and bench-3; the RTL freeze in
 rtl-freeze.
 

@@ -10,12 +10,14 @@ cycle. The block is implemented in ASAP7 at 1.0 GHz on clk_core, with clk_half
 (AXI4-Lite) and clk_qtr divided on the block, eight SRAM macros and a scan
 shift mode with eight chains.
 
-![routed layout, run route-2](runs/route-2.png)
+![routed layout, run route-3](runs/route-3.png)
 
-The design is not signed off. Run route-2 took it to a routed GDS with no
-router violation and ran the whole sign-off: `SIGNOFF OPEN` (20 checks pass),
-with the VSS grid cut off below M8, setup at -134 ps at SS, slew and two grid
-DRC rules among the misses, each listed in `signoff/pending` (see "Status").
+The design is not signed off. Run route-3 built it from a clean clone with
+`make` through to GDS, the whole sign-off run in both modes and the project's
+own scripts. Grid, IR drop, DRC and LVS pass; the open items are setup at SS
+(-15.9 ps), one shift-mode hold path (-2.3 ps), slew on 19 scan-enable pins,
+one clock pin's slew, the RTL register comparison and clk_core's insertion
+delay at SS, each listed in `signoff/pending` (see "Status").
 
 ## Documents
 
@@ -79,48 +81,46 @@ its split table a cycle early, since route-2 missed setup there by 134 ps
 
 ## Targets and results
 
-Figures of run route-2 come from its sign-off run at the slow corner (SS)
+Figures of run route-3 come from its sign-off run at the slow corner (SS)
 unless stated.
 
 | target | limit | result | from |
 | --- | --- | --- | --- |
-| clk_core setup, SS / TT / FF | met | -134.0 ps (341 endpoints) / +114.3 ps / +244.6 ps | run route-2 |
-| clk_half, clk_qtr setup, SS | met | +88.7 ps, +130.9 ps | run route-2 |
-| hold, every corner and mode | met | -5.8 ps at SS, -4.0 ps at FF, five scan links | run route-2 |
-| scan shift setup and hold | met | +4,590 ps setup; hold as above | run route-2 |
-| skew within each domain | at most 80 ps | 78.0 ps (clk_core, SS) | run route-2, `make clock-report` |
-| skew at ratio paths | at most 80 ps | 38.9 ps (clk_core to clk_qtr, SS) | run route-2, `make clock-report` |
-| insertion from the `clk_core` pin | 350 ps, 420 ps through a divider | 489.8 ps clk_core, 479.3 ps clk_half at SS (371.2 ps clk_core at TT) | run route-2, `make clock-report` |
-| idle power | at most 15% of full load | 1.537 mW against 82.722 mW, 1.9% (TT) | run route-2, `make power` |
-| flops behind clock gates | at least 90% | 98.2% (13.1% behind leaf gates) | run route-2, `make design-shares` |
-| SLVT instances | at most 35% | 10.8% | run route-2, `make design-shares` |
-| utilization and outline | 54%, 2:3 | 54.0% at synthesis, 63.7% routed; core 0.667, die 0.673 in route-2 (frozen outline 2:3) | runs route-2, rtl-freeze |
-| scan shift, eight chains | every chain returns its pattern | 14,651 flops, 8 chains, pass | run route-2, `make scan-shift` |
-| four-state reset simulation | no control output unknown | 0 unknown in six sequences, pass | run route-2, `make reset-sim` |
-| static IR drop | at most 3% | VDD 9.36%, VSS cut off | run route-2 |
-| DRC, LVS | clean | 67 DRC markers in two grid rules; VSS open | run route-2 |
-| latency, clk_core cycles | at most 200 | 181 at ratio 4/3, 193 with a carry of +3 | runs bench-3, route-2 |
-| input and output rate at 4/3, scaled by 48/36 | at least 1.5 and 2.0 | 1.5 and 2.0 | run route-2 (sign-off goals) |
-| testbench | every run passes on RTL and on the final netlist | 12 of 12 (bench and gatesim pass) | run route-2 |
-| coverage | 90% of lines and branches | 100% and 100% | run route-2 |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | run route-2 |
-| cells at synthesis | about 50,000 planned, 150,000 allowed | 133,765 (151,511 routed) | runs place-5, route-2 |
+| clk_core setup, SS / TT / FF | met | -15.9 ps (106 endpoints) / +213.0 ps / +284.7 ps | run route-3 |
+| clk_half, clk_qtr setup, SS | met | +175.3 ps, +370.0 ps | run route-3 |
+| hold, every corner and mode | met | func met (+5.9 ps at FF); shift -2.3 ps at FF on one path from `scan_in[2]` | run route-3 |
+| scan shift setup | met | +4,666 ps | run route-3 |
+| skew within each domain | at most 80 ps | 29.4 ps | run route-3, `make clock-report` |
+| skew at ratio paths | at most 80 ps | 28.9 ps (clk_half to clk_core, SS) | run route-3, `make clock-report` |
+| insertion from the `clk_core` pin | 350 ps, 420 ps through a divider | 383.6 ps clk_core, 397.4 ps clk_half, 369.1 ps clk_qtr at SS (289.1 ps clk_core at TT) | run route-3, `make clock-report` |
+| idle power | at most 15% of full load | 1.595 mW against 72.193 mW, 2.2% (TT) | run route-3, `make power` |
+| flops behind clock gates | at least 90% | 98.2% (13.0% behind leaf gates) | run route-3, `make design-shares` |
+| SLVT instances | at most 35% | 9.5% | run route-3, `make design-shares` |
+| utilization and outline | 54%, 2:3 | 48.2% at synthesis (54.0% at the freeze, before the split-table change), 56.1% routed (sign-off), 54.8% of the core less macros (`make design-shares`); die 149.96 x 224.91 um, 2:3 | run route-3 |
+| scan shift, eight chains | every chain returns its pattern | 14,767 flops, 8 chains, pass | run route-3, `make scan-shift` |
+| four-state reset simulation | no control output unknown | 0 unknown in six sequences, pass | run route-3, `make reset-sim` |
+| static IR drop | at most 3% | 2.31% (16.2 mV) | run route-3 |
+| DRC, LVS | clean | 0 deck violations, every pin traced | run route-3 |
+| latency, clk_core cycles | at most 200 | 181 at ratio 4/3, 193 with a carry of +3 | runs bench-3, route-3 |
+| input and output rate at 4/3, scaled by 48/36 | at least 1.5 and 2.0 | 1.5 and 2.0 | run route-3 (sign-off goals) |
+| testbench | every run passes on RTL and on the final netlist | 12 of 12 (bench and gatesim pass) | run route-3 |
+| coverage | 90% of lines and branches | 100% and 100% | run route-3 |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | run route-3 |
+| cells at synthesis | about 50,000 planned, 150,000 allowed | 115,247 (128,380 routed) | run route-3 |
 
 ## Status
 
 Done: the specification and interface, the review table, the bit-exact model,
-the RTL (frozen), the testbench with full coverage, the flow to a routed GDS
-with the plan's clock structure, a whole sign-off run (route-2), and the
-project's own measurement scripts, each shown to fail on a bad input.
+the RTL (frozen, one change since), the testbench with full coverage, the flow
+to a routed GDS with the plan's clock structure and power grid, `make signoff`
+from a clean clone (run route-3), and the project's own measurement scripts,
+each shown to fail on a bad input.
 
-Open, each in `signoff/pending` with its figure: the VSS grid below M8 (fixed
-in `flow/pdn.tcl` for the next placement, which also takes the frozen 2:3
-outline), IR drop, two DRC rules in the grid's via stacks, setup at SS on the
-inverse engine's rotation-index fan-out, hold on five scan links, slew after
-the re-stitch, clock slew on the framer SRAMs' leaf, clock insertion delay,
-and the RTL comparison of the delay-line registers. `make signoff` has not yet
-run end to end from a clean checkout: route-2's database was built stage by
-stage (records cts-1, route-1, route-2). At `BLOCK_POINTS` 36 the `returns`
-run fails in the testbench's own splitting of a large return sum
+Open, each in `signoff/pending` with its figure: setup at SS in the forward
+engine's multipliers, one shift-mode hold path from `scan_in[2]`, slew on the
+scan-enable pins of leaf gate clones, the clock slew of one reset synchronizer
+stage, clk_core's insertion delay at SS, and the RTL comparison of 2,307
+registers. The flow changes after route-3 (commit 8dd9f8b) aim at the first
+four and have not been through a whole run yet. At `BLOCK_POINTS` 36 the
+`returns` run fails in the testbench's own splitting of a large return sum
 (runs/bench-1.rst).
-
