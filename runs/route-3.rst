@@ -57,8 +57,13 @@ Grid, ir, drc and lvs failed only on their pending rows, which nothing under
 them failed any more ("remove the row"): the VSS grid is whole, VDD drops
 16.2 mV (2.31%, limit 3%), the deck finds no violation, and lvs traces every
 pin. Record failed because ``runs/signoff.csv`` held route-2's figures. Lock
-was not applicable in the clone, which has no lock folder beside it. The
-pending list was then brought up to date.
+was not applicable in the clone, which has no lock folder beside it. With the
+pending list brought up to date, a second sign-off run on the same files from
+the main checkout, with ``--record`` (which wrote ``runs/signoff.csv``),
+ended::
+
+   SIGNOFF OPEN rsmp (not signed off): 24 passed; open: rtl, slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Worst slack by mode, corner and capture clock (ps), from the run's timing
 reports::

@@ -14,7 +14,8 @@ shift mode with eight chains.
 
 The design is not signed off. Run route-3 built it from a clean clone with
 `make` through to GDS, the whole sign-off run in both modes and the project's
-own scripts. Grid, IR drop, DRC and LVS pass; the open items are setup at SS
+own scripts. Sign-off ends `SIGNOFF OPEN` with 24 checks passing: grid, IR
+drop, DRC and LVS pass; the open items are setup at SS
 (-15.9 ps), one shift-mode hold path (-2.3 ps), slew on 19 scan-enable pins,
 one clock pin's slew, the RTL register comparison and clk_core's insertion
 delay at SS, each listed in `signoff/pending` (see "Status").
