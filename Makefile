@@ -108,6 +108,10 @@ clock-report-bad:
 	$(PYTHON) scripts/clock_report.py tests/cases/clock_bad/rsmp.v --out $(OWN_HOME)/clock_bad > $(OWN_HOME)/clock_bad.log 2>&1; \
 	  status=$$?; cat $(OWN_HOME)/clock_bad.log; test $$status -ne 0 && tail -1 $(OWN_HOME)/clock_bad.log | grep -q '^clock_report: FAIL' && \
 	  test $$(grep -c '^miss .*skew .* over 80' $(OWN_HOME)/clock_bad.log) -eq 6
+	$(PYTHON) scripts/clock_report.py tests/cases/clock_bad/rsmp.v --spef tests/cases/clock_bad/one_net.spef --corners SS \
+	  --modes func --out $(OWN_HOME)/clock_bad_spef > $(OWN_HOME)/clock_bad_spef.log 2>&1; \
+	  status=$$?; cat $(OWN_HOME)/clock_bad_spef.log; test $$status -ne 0 && \
+	  grep -q '^miss SS func: [1-9][0-9]* drivers without parasitics from the SPEF' $(OWN_HOME)/clock_bad_spef.log
 
 # scan shift through all eight chains
 scan-shift:
