@@ -30,10 +30,11 @@ export ADDER_MAP_FILE =
 export RSMP_GATE_MIN_FLOPS = 4
 
 # floorplan
-# The outline is fixed at RTL freeze: the core of run place-5 (54% at synthesis, 2:3), inside margins of 2.16 um
-# at the sides and 3.24 um at top and bottom, so that the die is 2:3 as well.
-export CORE_AREA = 2.16 3.24 147.798 221.67
-export DIE_AREA = 0 0 149.958 224.91
+# The core is 54% full at synthesis and 2:3 (765 rows of 2,550 sites), inside margins of 2.16 um at the sides and
+# 3.24 um at top and bottom, so that the die is 2:3 as well. It was sized again after the split-table change, which
+# took synthesis from 17,111 to 15,348 um2 (48% of the core frozen before it).
+export CORE_AREA = 2.16 3.24 139.86 209.79
+export DIE_AREA = 0 0 142.02 213.03
 export FOOTPRINT_TCL = $(RSMP_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(RSMP_FLOW)/macros.tcl
 export TAPCELL_TCL = $(RSMP_FLOW)/tapcell.tcl
