@@ -619,11 +619,13 @@ and 133,765 cells and 17,111 um2 after the multipliers were pipelined (place-5).
 Two thirds of the engines' cells are the twiddle multipliers that the exact
 per-stage arithmetic needs, and every flop is a DFFHQNx1 with an inverter behind
 it, since the one flop with a true output has no scan twin. At 54% and 2:3 the
-core is 145.638 x 218.43 um (run place-5). The outline was fixed at RTL freeze
-in the flow configuration: the core inside margins of 2.16 um at the sides and
-3.24 um at top and bottom, so that the die, 149.958 x 224.91 um, is 2:3 as
-well. The split-table change after the freeze brought synthesis to 115,247
-cells and 15,348 um2, 48% of that core (run route-3).
+core was 145.638 x 218.43 um (run place-5), and that outline was fixed at RTL
+freeze. The split-table change after the freeze brought synthesis to 115,247
+cells and 15,348 um2, 48% of that core (run route-3), so the core was sized
+again: 137.7 x 206.55 um (765 rows of 2,550 sites, 54.0% at synthesis), inside
+margins of 2.16 um at the sides and 3.24 um at top and bottom, so that the die,
+142.02 x 213.03 um, is 2:3 as well. The outline is set in the flow
+configuration.
 
 - Pins: west ``smp_*`` centred on the framer macros with ``clk_core`` at
   mid-height among them, east ``eq_*`` and ``tph_*`` along the gearbox, south

@@ -61,3 +61,9 @@ Changes after the freeze
        runs bit-exact, 100% of lines and branches, mutants 29 of 30 and 18 of
        20, latency 144 to 193 cycles as before; setup after the tree met at
        SS in run route-3.
+
+The change took synthesis from 17,111 to 15,348 um2, 48.2% of the frozen
+core, and the floorplan check in CI failed on the 54% starting utilization.
+The outline was sized again at commit a1e7377 (core 137.7 x 206.55 um, die
+142.02 x 213.03 um, 54.0% at synthesis); runs route-3 and route-4 used the
+outline of the freeze.

@@ -162,6 +162,18 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - 0 router, 0 deck
      - route-3.rst
 
+   * - route-4
+     - GDS, sign-off run, own scripts (one ``make signoff``)
+     - 115,247
+     - 15,348
+     - 145.64 x 218.43 (die 2:3)
+     - -11.6 (sign-off)
+     - -55 (sign-off)
+     - +5.2
+     - 0
+     - 0 router, 0 deck
+     - route-4.rst
+
 Testbench runs are recorded in bench-1, bench-2 and bench-3; the RTL freeze in
 rtl-freeze.
 

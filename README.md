@@ -10,15 +10,15 @@ cycle. The block is implemented in ASAP7 at 1.0 GHz on clk_core, with clk_half
 (AXI4-Lite) and clk_qtr divided on the block, eight SRAM macros and a scan
 shift mode with eight chains.
 
-![routed layout, run route-3](runs/route-3.png)
+![routed layout, run route-4](runs/route-4.png)
 
-The design is not signed off. Run route-3 built it from a clean clone with
-`make` through to GDS, the whole sign-off run in both modes and the project's
-own scripts. Sign-off ends `SIGNOFF OPEN` with 24 checks passing: grid, IR
-drop, DRC and LVS pass; the open items are setup at SS
-(-15.9 ps), one shift-mode hold path (-2.3 ps), slew on 19 scan-enable pins,
-one clock pin's slew, the RTL register comparison and clk_core's insertion
-delay at SS, each listed in `signoff/pending` (see "Status").
+The design is not signed off. Run route-4 built it with one `make signoff`
+from a clean clone: synthesis to GDS, the whole sign-off run in both modes and
+the project's own scripts. Sign-off ends `SIGNOFF OPEN` with 26 checks
+passing, among them grid, IR drop, DRC, LVS, hold, slew and clock slew. The
+open items are setup at SS (-11.6 ps on 16 endpoints), the RTL register
+comparison and clk_core's insertion delay at SS (385.5 ps against 350), each
+listed in `signoff/pending` (see "Status").
 
 ## Documents
 
@@ -73,55 +73,57 @@ re-stitch of run route-1's database).
 
 ## RTL freeze
 
-The RTL is frozen at commit ce8dcf8 (runs/rtl-freeze.rst), with the outline
-fixed in `flow/config.mk`: die 149.958 x 224.91 um, core 145.638 x 218.43 um,
-both 2:3. Later RTL changes need a reason from a report, a review finding or a
-failing test. One change followed, at commit 899d13d: the inverse engine reads
-its split table a cycle early, since route-2 missed setup there by 134 ps
-(runs/rtl-freeze.rst).
+The RTL is frozen at commit ce8dcf8 (runs/rtl-freeze.rst). Later RTL changes
+need a reason from a report, a review finding or a failing test. One change
+followed, at commit 899d13d: the inverse engine reads its split table a cycle
+early, since route-2 missed setup there by 134 ps. It took synthesis from
+17,111 to 15,348 um2, so the outline in `flow/config.mk`, fixed at the freeze
+for 54% at synthesis, was sized again at commit a1e7377: die 142.02 x 213.03
+um, core 137.7 x 206.55 um, both 2:3.
 
 ## Targets and results
 
-Figures of run route-3 come from its sign-off run at the slow corner (SS)
-unless stated.
+Figures of run route-4 come from its sign-off run at the slow corner (SS)
+unless stated. Route-4 used the outline of the RTL freeze (die 149.96 x 224.91
+um); the outline has since been sized again for 54% at synthesis (see "RTL
+freeze") and has not been routed yet.
 
 | target | limit | result | from |
 | --- | --- | --- | --- |
-| clk_core setup, SS / TT / FF | met | -15.9 ps (106 endpoints) / +213.0 ps / +284.7 ps | run route-3 |
-| clk_half, clk_qtr setup, SS | met | +175.3 ps, +370.0 ps | run route-3 |
-| hold, every corner and mode | met | func met (+5.9 ps at FF); shift -2.3 ps at FF on one path from `scan_in[2]` | run route-3 |
-| scan shift setup | met | +4,666 ps | run route-3 |
-| skew within each domain | at most 80 ps | 29.4 ps | run route-3, `make clock-report` |
-| skew at ratio paths | at most 80 ps | 28.9 ps (clk_half to clk_core, SS) | run route-3, `make clock-report` |
-| insertion from the `clk_core` pin | 350 ps, 420 ps through a divider | 383.6 ps clk_core, 397.4 ps clk_half, 369.1 ps clk_qtr at SS (289.1 ps clk_core at TT) | run route-3, `make clock-report` |
-| idle power | at most 15% of full load | 1.595 mW against 72.193 mW, 2.2% (TT) | run route-3, `make power` |
-| flops behind clock gates | at least 90% | 98.2% (13.0% behind leaf gates) | run route-3, `make design-shares` |
-| SLVT instances | at most 35% | 9.5% | run route-3, `make design-shares` |
-| utilization and outline | 54%, 2:3 | 48.2% at synthesis (54.0% at the freeze, before the split-table change), 56.1% routed (sign-off), 54.8% of the core less macros (`make design-shares`); die 149.96 x 224.91 um, 2:3 | run route-3 |
-| scan shift, eight chains | every chain returns its pattern | 14,767 flops, 8 chains, pass | run route-3, `make scan-shift` |
-| four-state reset simulation | no control output unknown | 0 unknown in six sequences, pass | run route-3, `make reset-sim` |
-| static IR drop | at most 3% | 2.31% (16.2 mV) | run route-3 |
-| DRC, LVS | clean | 0 deck violations, every pin traced | run route-3 |
-| latency, clk_core cycles | at most 200 | 181 at ratio 4/3, 193 with a carry of +3 | runs bench-3, route-3 |
-| input and output rate at 4/3, scaled by 48/36 | at least 1.5 and 2.0 | 1.5 and 2.0 | run route-3 (sign-off goals) |
-| testbench | every run passes on RTL and on the final netlist | 12 of 12 (bench and gatesim pass) | run route-3 |
-| coverage | 90% of lines and branches | 100% and 100% | run route-3 |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | run route-3 |
-| cells at synthesis | about 50,000 planned, 150,000 allowed | 115,247 (128,380 routed) | run route-3 |
+| clk_core setup, SS / TT / FF | met | -11.6 ps (16 endpoints) / +198.2 ps / +272.6 ps | run route-4 |
+| clk_half, clk_qtr setup, SS | met | +163.2 ps, +362.2 ps | run route-4 |
+| hold, every corner and mode | met | +5.2 ps at FF (func and shift) | run route-4 |
+| scan shift setup | met | +4,658.6 ps | run route-4 |
+| skew within each domain | at most 80 ps | 30.1 ps | run route-4, `make clock-report` |
+| skew at ratio paths | at most 80 ps | 24.6 ps | run route-4, `make clock-report` |
+| insertion from the `clk_core` pin | 350 ps, 420 ps through a divider | 385.5 ps clk_core, 393.3 ps clk_half, 376.7 ps clk_qtr at SS (290.4 ps clk_core at TT) | run route-4, `make clock-report` |
+| idle power | at most 15% of full load | 1.752 mW against 72.616 mW, 2.4% (TT) | run route-4, `make power` |
+| flops behind clock gates | at least 90% | 98.2% (13.0% behind leaf gates) | run route-4, `make design-shares` |
+| SLVT instances | at most 35% | 12.2% | run route-4, `make design-shares` |
+| utilization and outline | 54% at synthesis, 2:3 | route-4: 48.2% at synthesis on the freeze outline, 56.2% routed; configuration now 54.0% at synthesis; die 2:3 in both | run route-4, `make design-shares`, CI floorplan check |
+| scan shift, eight chains | every chain returns its pattern | 14,767 flops, 8 chains, pass | run route-4, `make scan-shift` |
+| four-state reset simulation | no control output unknown | 0 unknown in six sequences, pass | run route-4, `make reset-sim` |
+| static IR drop | at most 3% | 2.31% (16.2 mV) | run route-4 |
+| DRC, LVS | clean | 0 deck violations, every pin traced | run route-4 |
+| slew and clock slew | 0.32 ns, 60 ps | met (clock slew 59.2 ps at TT) | run route-4 |
+| latency, clk_core cycles | at most 200 | 181 at ratio 4/3, 193 with a carry of +3 | runs bench-3, route-4 |
+| input and output rate at 4/3, scaled by 48/36 | at least 1.5 and 2.0 | 1.5 and 2.0 | run route-4 (sign-off goals) |
+| testbench | every run passes on RTL and on the final netlist | 12 of 12 (bench and gatesim pass) | run route-4 |
+| coverage | 90% of lines and branches | 100% and 100% | run route-4 |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | run route-4 |
+| cells at synthesis | about 50,000 planned, 150,000 allowed | 115,247 (128,599 routed) | run route-4 |
 
 ## Status
 
 Done: the specification and interface, the review table, the bit-exact model,
 the RTL (frozen, one change since), the testbench with full coverage, the flow
 to a routed GDS with the plan's clock structure and power grid, `make signoff`
-from a clean clone (run route-3), and the project's own measurement scripts,
-each shown to fail on a bad input.
+in one invocation from a clean clone (run route-4), and the project's own
+measurement scripts, each shown to fail on a bad input.
 
-Open, each in `signoff/pending` with its figure: setup at SS in the forward
-engine's multipliers, one shift-mode hold path from `scan_in[2]`, slew on the
-scan-enable pins of leaf gate clones, the clock slew of one reset synchronizer
-stage, clk_core's insertion delay at SS, and the RTL comparison of 2,307
-registers. The flow changes after route-3 (commit 8dd9f8b) aim at the first
-four and have not been through a whole run yet. At `BLOCK_POINTS` 36 the
-`returns` run fails in the testbench's own splitting of a large return sum
-(runs/bench-1.rst).
+Open, each in `signoff/pending` with its figure: setup at SS in the inverse
+engine's shared multiplier (-11.6 ps), clk_core's insertion delay at SS, and
+the RTL comparison of 2,305 registers, whose matching is not analysed yet. The
+outline sized again after route-4 has been through placement in CI only. At
+`BLOCK_POINTS` 36 the `returns` run fails in the testbench's own splitting of a
+large return sum (runs/bench-1.rst).
