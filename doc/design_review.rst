@@ -77,7 +77,7 @@ so, and the item is listed in ``signoff/pending``.
        while ``eq_valid`` is 1); ``make reset-sim``, a four-state Icarus run of
        the gate-level netlist from power-up through six reset sequences, with
        no control output unknown on the placed netlist and on the routed
-       netlists of runs route-2 and route-3.
+       netlists of runs route-2, route-3 and route-4.
    * - R8
      - A gated slot sequencer loses cycles in idle spans and moves later blocks
        off the clk_qtr edge; ``div_sync`` while running shortens a clk_qtr
@@ -93,11 +93,10 @@ so, and the item is listed in ``signoff/pending``.
      - serious
      - The flow's SDC leaves ``scan_mode`` and ``scan_en`` free; divided clocks
        come from root gates, so shift needs no bypass; lockup latches.
-     - Sign-off shift mode in run route-3: setup +4,666 ps at SS, hold -2.3
-       ps at FF on one path from ``scan_in[2]`` (listed in
-       ``signoff/pending``; five scan links missed by up to 5.8 ps in
-       route-2). ``make scan-shift``: all eight chains shift on the routed
-       netlists of route-2 and route-3.
+     - Sign-off shift mode in run route-4: setup +4,658.6 ps at SS and hold
+       +5.2 ps at FF (five scan links missed by up to 5.8 ps in route-2, one
+       scan input by 2.3 ps in route-3). ``make scan-shift``: all eight
+       chains shift on the routed netlists of route-2, route-3 and route-4.
    * - R10
      - A ratio taken at slot start makes the first block of the new ratio
        wait for the drain, above 200 cycles.
@@ -128,8 +127,8 @@ so, and the item is listed in ``signoff/pending``.
      - serious
      - Pin at mid-height on the west edge; a strong root gate; leaf gates that
        drive their flops unbuffered; a per-stage budget.
-     - ``make clock-report`` on the routed database of run route-3: 383.6 ps
-       at SS (mean 351.9 ps) and 289.1 ps at TT, over the limit at SS, listed
+     - ``make clock-report`` on the routed database of run route-4: 385.5 ps
+       at SS (mean 353.1 ps) and 290.4 ps at TT, over the limit at SS, listed
        in ``signoff/pending`` (route-2, with an LVT clock path: 489.8 ps).
        The pin, mux and root gate take 120 ps to the root gate's clock pin
        against the 100 ps budgeted for all three.
@@ -139,12 +138,12 @@ so, and the item is listed in ``signoff/pending``.
      - serious
      - Every domain passes through one root gate of the same cell; divided
        clocks are generated on the gate outputs.
-     - ``make clock-report`` on the routed database of run route-3: 28.9 ps
+     - ``make clock-report`` on the routed database of run route-4: 24.6 ps
        of skew at the ratio paths at SS, with the divided trees balanced to
        the clk_core registers after the tree (the stock tree had given about
-       500 ps, run cts-1). The sign-off run of route-3 meets setup on clk_half
-       and clk_qtr at SS (+175.3 and +370.0 ps) and hold on them at FF (+10.5
-       and +10.2 ps).
+       500 ps, run cts-1). The sign-off run of route-4 meets setup on clk_half
+       and clk_qtr at SS (+163.2 and +362.2 ps) and hold on them at FF (+10.2
+       and +11.2 ps).
    * - R15
      - At ratio 1 a bin-buffer macro gets a read and a write in one cycle.
      - moderate
