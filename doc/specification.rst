@@ -646,6 +646,9 @@ configuration.
   M6 crossing. Signal routing stays on M1 to M7. Both M8 straps of a pair lie
   in the gap between two M6 pairs, so that the stacks from M5 to M8 of either
   net land clear of the other net's M6.
+- Routing uses M2 to M7. The kit's technology LEF has no antenna rules, so
+  the flow runs no antenna repair and sign-off's antenna check does not
+  apply.
 - Scan chains are stitched band by band (bands of 10.8 um, serpentine within
   a band), so that a chain's links are short and horizontal.
 
