@@ -49,13 +49,17 @@ model, `signoff run signoff/rsmp.toml --only lock,design,bench,coverage,mutants`
 the flow through placement, `signoff run --early` on the placed database, and
 the floorplan and scan check (which is also shown to reject a bad floorplan).
 `.ci/run` calls it with 12 threads; from a clean clone with an empty HOME it
-passed in 46 and 50 minutes (run place-6, commits 5767104 and 1cdf1c0), more
-than the 20 minutes aimed at, most of it in synthesis, placement and mutants.
+passed in 34 minutes on commit 228cc16, with the outline sized again and its
+floorplan check passing at 54.0% (46 and 50 minutes before the RTL change, run
+place-6). That is more than the 20 minutes aimed at, most of it in synthesis,
+placement and mutants.
 
 `make signoff` builds the whole flow from the committed files to GDS, runs
 `signoff run signoff/rsmp.toml` (every check, both modes) and then the
-project's own measurements, each also on a bad input that it must reject. It
-takes several hours. Every miss stands in `signoff/pending` with its figure.
+project's own measurements, each also on a bad input that it must reject. At
+12 threads it took 136 minutes from a clean clone (run route-4), with a peak of
+19 GB in detailed routing. Every miss stands in `signoff/pending` with its
+figure.
 
 | target | what it measures |
 | --- | --- |
