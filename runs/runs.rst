@@ -174,6 +174,18 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - 0 router, 0 deck
      - route-4.rst
 
+   * - place-7 (CI clone)
+     - placement
+     - 115,247
+     - 15,348
+     - 137.70 x 206.55 (die 2:3)
+     - -9.7 (repair)
+     - -9.7
+     - not read
+     - not read
+     - not routed
+     - place-7.rst
+
 Testbench runs are recorded in bench-1, bench-2 and bench-3; the RTL freeze in
 rtl-freeze.
 
