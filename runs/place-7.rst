@@ -20,6 +20,20 @@ placement, exceptions, sdc and constrained passing (lock not applicable in the
 clone). The placement repair ended at -9.7 ps on one endpoint (ideal clocks),
 where route-4's larger core had met timing at this stage.
 
+The run before it, on commit 373b9dc with the outline of the RTL freeze,
+failed in 28 minutes 44 seconds on that check alone::
+
+   FAIL utilization: 48.2% of the core at synthesis (15348 um2)
+
+since the split-table change had taken synthesis from 17,111 to 15,348 um2.
+That failure is why the outline was sized again.
+
+After place-7, run route-5 (a clean clone of commit a1e7377, ``make signoff
+NUM_CORES=12``) was stopped during its clock-tree stage, after 67 minutes, to
+end the working session. Its branch balancing read the latest branch mean at
+395.0 ps at placement parasitics, against 403.3 ps in route-3 on the larger
+core. It has no routed result.
+
 The function group of the same run (lock, design, bench, coverage, mutants)
 passed as in route-4. This outline has not been through the clock tree or
 routing yet.

@@ -196,6 +196,11 @@ Experiments beside the run
   denser SRAM straps 7.3%, M7 straps of 0.288 um 3.0%, of 0.544 um 2.5%, and
   the committed grid 2.3%. A stack from the SRAMs' M5 straps straight to M8
   left an SRAM's straps unconnected, so it was dropped.
+- Clock tree with the SLVT clock path and the SRAM clock buffers, on the CI
+  clone's placed database of commit 1cdf1c0 (variant cts6): the latest
+  branch mean was 401.1 ps at placement parasitics, against 491.5 ps with the
+  LVT path (variant cts5). Its timing repair was stopped while it ground on
+  the split-table paths that the RTL change then removed.
 - Clock tree from route-3's placed database with sink clusters of 60 in place
   of 30 (variant cts7): the latest branch mean rose from 403.3 to 406.9 ps at
   placement parasitics, so the clusters stay at 30.

@@ -174,6 +174,18 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - 0 router, 0 deck
      - route-4.rst
 
+   * - CI clone of 373b9dc
+     - placement, floorplan check failed (48.2%)
+     - 115,247
+     - 15,348
+     - 145.64 x 218.43 (die 2:3)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - place-7.rst
+
    * - place-7 (CI clone)
      - placement
      - 115,247
@@ -183,6 +195,18 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - -9.7
      - not read
      - not read
+     - not routed
+     - place-7.rst
+
+   * - route-5
+     - clock tree, stopped
+     - 115,247
+     - 15,348
+     - 137.70 x 206.55 (die 2:3)
+     - not read
+     - not read
+     - not read
+     - not routed
      - not routed
      - place-7.rst
 

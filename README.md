@@ -50,9 +50,11 @@ the flow through placement, `signoff run --early` on the placed database, and
 the floorplan and scan check (which is also shown to reject a bad floorplan).
 `.ci/run` calls it with 12 threads; from a clean clone with an empty HOME it
 passed in 34 minutes on commit 228cc16, with the outline sized again and its
-floorplan check passing at 54.0% (46 and 50 minutes before the RTL change, run
-place-6). That is more than the 20 minutes aimed at, most of it in synthesis,
-placement and mutants.
+floorplan check passing at 54.0% (run place-7; 46 and 50 minutes before the
+RTL change, run place-6). That misses the 20 minutes aimed at; most of it is
+synthesis, placement and mutants. On commit 373b9dc, before the outline was
+sized again, it failed on the floorplan check's utilization (run place-7).
+Later commits change documents only.
 
 `make signoff` builds the whole flow from the committed files to GDS, runs
 `signoff run signoff/rsmp.toml` (every check, both modes) and then the
@@ -81,9 +83,10 @@ The RTL is frozen at commit ce8dcf8 (runs/rtl-freeze.rst). Later RTL changes
 need a reason from a report, a review finding or a failing test. One change
 followed, at commit 899d13d: the inverse engine reads its split table a cycle
 early, since route-2 missed setup there by 134 ps. It took synthesis from
-17,111 to 15,348 um2, so the outline in `flow/config.mk`, fixed at the freeze
-for 54% at synthesis, was sized again at commit a1e7377: die 142.02 x 213.03
-um, core 137.7 x 206.55 um, both 2:3.
+17,111 um2 (run place-5) to 15,348 um2 (run route-3), so the outline in
+`flow/config.mk`, fixed at the freeze for 54% at synthesis, was sized again at
+commit a1e7377: die 142.02 x 213.03 um, core 137.7 x 206.55 um, both 2:3,
+54.0% at synthesis (run place-7).
 
 ## Targets and results
 
@@ -128,6 +131,8 @@ measurement scripts, each shown to fail on a bad input.
 Open, each in `signoff/pending` with its figure: setup at SS in the inverse
 engine's shared multiplier (-11.6 ps), clk_core's insertion delay at SS, and
 the RTL comparison of 2,305 registers, whose matching is not analysed yet. The
-outline sized again after route-4 has been through placement in CI only. At
+outline sized again after route-4 has been through placement in CI only (run
+place-7); run route-5, the first whole run on it, was stopped in its clock-tree
+stage. At
 `BLOCK_POINTS` 36 the `returns` run fails in the testbench's own splitting of a
 large return sum (runs/bench-1.rst).
