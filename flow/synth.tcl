@@ -2,6 +2,13 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# arrays become registers word by word, before synthesis can widen a shift line into fewer, wider words, so that each
+# register keeps its RTL name (array[word][bit])
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # coarse and fine
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
