@@ -14,7 +14,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_H
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 PHONY_OWN := design-shares design-shares-bad reset-sim reset-sim-bad clock-report clock-report-bad scan-shift scan-shift-bad power power-bad
-.PHONY: $(PHONY_OWN) restitch picture ci model-check bench-36 signoff-function all synth floorplan place cts route timing block-points early check-floorplan check-floorplan-bad \
+.PHONY: $(PHONY_OWN) restitch picture ci ci-function ci-layout model-check bench-36 signoff-function all synth floorplan place cts route timing block-points early check-floorplan check-floorplan-bad \
   signoff model bench clean
 
 all: place
@@ -202,14 +202,20 @@ signoff-function:
 	signoff run signoff/rsmp.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(WORK_HOME)/signoff-function
 
 # continuous integration: model, function checks, flow through placement, early sign-off, floorplan check
+# the function checks and the flow to placement share nothing, so they run side by side on split cores
 ci:
 	$(MAKE) model-check
-	$(MAKE) signoff-function
-	$(MAKE) synth place
-	$(MAKE) early
+	$(MAKE) -j 2 --output-sync=recurse ci-function ci-layout
+	@echo "ci: 7 passed, 0 failed"
+
+ci-function:
+	$(MAKE) signoff-function NUM_CORES=8
+
+ci-layout:
+	$(MAKE) synth place NUM_CORES=6
+	$(MAKE) early NUM_CORES=6
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
-	@echo "ci: 7 passed, 0 failed"
 
 clean:
 	rm -rf $(WORK_HOME) $(BENCH_DIR)
