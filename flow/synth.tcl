@@ -12,7 +12,9 @@ opt_clean
 # coarse and fine
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -flatten -run :fine {*}$synth_args
+# -nordff keeps each twiddle table behind the tag register that addresses it. Otherwise memory_dff moves that
+# register past the table, and the flops it makes there have no RTL name.
+synth -flatten -run :fine -nordff {*}$synth_args
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 chformal -remove
 delete t:\$print
