@@ -108,6 +108,33 @@ puts "post_cts: $far_sinks registers far from their leaf"
 global_connect
 detailed_placement
 
+# The tree builder puts one buffer between a root net and the tree of its plain registers (clkbuf_regs_0_), which
+# drives only that tree's first buffer and added 22 ps to every register behind it (run route-4). Such a buffer is
+# taken out, and the tree's first buffer hangs on the root net.
+set bypassed 0
+foreach root_name {clk_gated clk_free clk_half clk_qtr} {
+  foreach pin [[$block findNet $root_name] getITerms] {
+    set inst [$pin getInst]
+    if {![$pin isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set loads {}
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} { lappend loads $load }
+    }
+    if {[llength $loads] != 1} continue
+    set load [lindex $loads 0]
+    if {![string match BUF* [[[$load getInst] getMaster] getName]]} continue
+    $load disconnect
+    $load connect [$block findNet $root_name]
+    puts "post_cts: [$inst getName] bypassed, [[$load getInst] getName] hangs on $root_name"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr bypassed
+  }
+}
+puts "post_cts: $bypassed single-load buffers on root nets bypassed"
+
 # port budgets follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
 source $::env(RSMP_FLOW_SDC)
@@ -203,7 +230,8 @@ foreach round {1 2} {
   }
   foreach entry $measured {
     lassign $entry root inst_name pin_name registers mean
-    set count [expr {int(round(($latest - $mean) / 23.0))}]
+    # whole buffers up to the latest branch, never past it, so that the latest branch sets the insertion delay
+    set count [expr {int(floor(($latest - $mean) / 23.0))}]
     puts [format "post_cts: round %d %s branch %s, %d registers at %.1f ps, latest %.1f ps, %d buffers added" \
       $round $root $inst_name $registers $mean $latest $count]
     if {$count > 0} {
@@ -215,6 +243,26 @@ foreach round {1 2} {
   estimate_parasitics -placement
 }
 unset_case_analysis [get_ports scan_mode]
+
+# Each stage bypass select fans out to a whole stage's output mux, and its buffers took 100 ps ahead of the muxes.
+# The selects take their clock one buffer early, from the input of their leaf buffer: the inverse engine's length-32
+# select started the worst paths at -11.9 ps, met by 17.9 ps after the move (run cts-8).
+set advanced 0
+foreach inst [$block getInsts] {
+  if {![string match *.bypass_stage* [$inst getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set source [[[$driver getInst] findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $source
+  puts "post_cts: [$inst getName] clocked from [$source getName]"
+  incr advanced
+}
+if {$advanced == 0} {
+  error "post_cts: no stage bypass select on a leaf buffer"
+}
+estimate_parasitics -placement
 
 # Slew and load on the enables of the leaf gate clones, which no repair has seen yet. The margin is for the routed
 # wires: without it the clones' scan-enable pins ended at 0.351 ns against 0.32 (run route-3).

@@ -99,6 +99,12 @@ foreach inst [$block getInsts] {
 }
 puts "pre_cts: $swapped clock path cells swapped to SLVT"
 
+# The root gates are ICGx5, whose clock pin takes 2.2 fF against the 5.9 fF of the ICGx8DC that the RTL names: the scan
+# mux drove 20 fF at 114 ps of slew and took 74 ps (run route-4). An ICGx5 drives the two or three buffers below it.
+foreach name {u_clocks.u_gate_core.u_icg u_clocks.u_gate_half.u_icg u_clocks.u_gate_qtr.u_icg} {
+  [$block findInst $name] swapMaster [[$block getDataBase] findMaster ICGx5_ASAP7_75t_SL]
+}
+
 # the ungated root sinks move behind a buffer of their own, so the mux drives the three root gates directly
 set root_net [$block findNet clk_root]
 set free_buffer [odb::dbInst_create $block [[$block getDataBase] findMaster $::clock_buffer_master] clk_free_buffer]
