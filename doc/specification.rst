@@ -522,7 +522,7 @@ Clocks, resets and modes
      - every scan flop
 
 The root cluster sits at the die centre: the scan mux (select ``scan_mode``) and
-three root gates of one ICG cell. The root clocks the 2-bit divider counter,
+three root gates of one ICG cell (ICGx5 in the layout). The root clocks the 2-bit divider counter,
 the slot sequencer and the gate enables. The clk_core gate is enabled while the
 pipeline is busy, a block is arriving or the clk_core domain is in reset, and
 opens and closes only at the terminal count. The clk_half and clk_qtr gates are
@@ -563,20 +563,28 @@ SLVT, since with LVT the insertion from the pin was 490 ps (run route-2).
    counter are placed in the gap at the middle of the bin-buffer column. The
    mux drives the three root gates and one BUFx12 (``clk_free_buffer``) that
    feeds every other root sink, so no buffer stands between the mux and the
-   root gates.
+   root gates. The root gates become ICGx5, whose clock pin loads the mux with
+   2.2 fF against 5.9 fF for the ICGx8DC that the RTL names (run cts-8).
 3. A leaf gate with more than 16 registers is cloned, each clone taking the
    registers of one patch of its spread, so that every leaf gate drives its
    registers without a buffer.
 4. The tree builder buffers only the nets below the root gates and the free
    buffer (``clk_gated``, ``clk_half``, ``clk_qtr``, ``clk_free``), with BUFx12
    and clusters of up to 30 registers. Leaf gates are sinks of these trees.
-5. Every branch that leaves these four nets is then delayed with BUFx12 to the
-   mean arrival of the latest branch, so that the registers of all three
-   domains, those behind leaf gates included, see the clock together. This is
-   where the ratio-path registers are balanced.
+5. A buffer that the tree builder puts on one of these nets to drive only the
+   first buffer of a tree is taken out. Every branch that leaves the four nets
+   is then delayed with whole BUFx12 towards the mean arrival of the latest
+   branch, never past it, so that the registers of all three domains, those
+   behind leaf gates included, see the clock together and the latest branch
+   sets the insertion delay. This is where the ratio-path registers are
+   balanced.
 6. The SRAM clock pins are held out of the tree builder. Each then gets a
    BUFx12 beside its pin, fed from the same net as the nearest leaf buffer of
    its own tree, so that it is clocked with the registers around it.
+7. The stage bypass selects (``bypass_stage``) that sit on a leaf buffer take
+   their clock from that buffer's input, about 35 ps early at SS. Each drives
+   a whole stage's output mux, and the paths from it through the next stages'
+   adders were the worst of the design (run cts-8).
 
 Resets
 ~~~~~~

@@ -210,6 +210,42 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - not routed
      - place-7.rst
 
+   * - synth-2
+     - synthesis
+     - 114,900
+     - 15,313
+     - not placed
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - synth-2.rst
+
+   * - cts-8 (from place-7)
+     - clock tree
+     - 115,247
+     - 15,348
+     - 137.70 x 206.55 (die 2:3)
+     - -11.6 (repair)
+     - not read
+     - met (repair)
+     - not routed
+     - not routed
+     - cts-8.rst
+
+   * - route-6
+     - clock tree, stopped
+     - 115,247
+     - 15,348
+     - 137.70 x 206.55 (die 2:3)
+     - -11.8 (repair)
+     - not read
+     - met (repair)
+     - not routed
+     - not routed
+     - cts-8.rst
+
 Testbench runs are recorded in bench-1, bench-2 and bench-3; the RTL freeze in
 rtl-freeze.
 
