@@ -211,9 +211,10 @@ ci:
 ci-function:
 	$(MAKE) signoff-function NUM_CORES=8
 
+# -j1 keeps the flow's stages in order under the parallel make above
 ci-layout:
-	$(MAKE) synth place NUM_CORES=6
-	$(MAKE) early NUM_CORES=6
+	$(MAKE) -j1 synth place NUM_CORES=6
+	$(MAKE) -j1 early NUM_CORES=6
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
 
