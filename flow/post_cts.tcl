@@ -267,6 +267,34 @@ estimate_parasitics -placement
 # Slew and load on the enables of the leaf gate clones, which no repair has seen yet. The margin is for the routed
 # wires: without it the clones' scan-enable pins ended at 0.351 ns against 0.32 (run route-3).
 repair_design -slew_margin 20
+repair_timing_helper -setup
+
+# Useful skew: a register that still misses setup after repair, and whose own paths have room, gets its clock one or
+# two buffers late. The deep adders into the inverse engine's multiplier sums missed by 35 ps after repair, with
+# 360 ps or more to spare after those sums (run route-7).
+estimate_parasitics -placement
+set late_rows {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 10] {
+  lappend late_rows [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+set late_registers 0
+foreach row $late_rows {
+  lassign $row endpoint slack
+  set cell [get_cells -of_objects [get_pins $endpoint]]
+  if {![string match {[SD][DF]F*} [get_property $cell ref_name]]} continue
+  set output_slack [get_property [get_pins [get_full_name $cell]/QN] slack_max]
+  if {$output_slack < 120} continue
+  set inst_name [[sta::sta_to_db_inst $cell] getName]
+  set count [expr {min(2, int(ceil((10 - $slack) / 23.0)))}]
+  delay_branch late $inst_name CLK $count
+  puts [format "post_cts: %s at %.1f ps, %.1f ps after it, %d clock buffers" $inst_name $slack $output_slack $count]
+  incr late_registers
+}
+puts "post_cts: $late_registers registers clocked late"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
