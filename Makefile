@@ -10,8 +10,11 @@ REPORTS := $(WORK_HOME)/reports/asap7/rsmp/base
 # DFFHQx4 has no scan twin, and the platform's list overrides any in the design's configuration
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# setup repair at placement, which CI leaves out
+RSMP_PLACE_REPAIR ?= 1
+
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' RSMP_PLACE_REPAIR=$(RSMP_PLACE_REPAIR)
 
 PHONY_OWN := design-shares design-shares-bad reset-sim reset-sim-bad clock-report clock-report-bad scan-shift scan-shift-bad power power-bad
 .PHONY: $(PHONY_OWN) restitch picture ci ci-function ci-layout model-check bench-36 signoff-function all synth floorplan place cts route timing block-points early check-floorplan check-floorplan-bad \
@@ -213,7 +216,7 @@ ci-function:
 
 # -j1 keeps the flow's stages in order under the parallel make above
 ci-layout:
-	$(MAKE) -j1 synth place NUM_CORES=6
+	$(MAKE) -j1 synth place NUM_CORES=6 RSMP_PLACE_REPAIR=0
 	$(MAKE) -j1 early NUM_CORES=6
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad

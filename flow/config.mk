@@ -49,6 +49,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(RSMP_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(RSMP_FLOW)/place_repair.tcl
+export RSMP_PLACE_REPAIR ?= 1
 
 # clock tree and repair
 export PRE_CTS_TCL = $(RSMP_FLOW)/pre_cts.tcl
