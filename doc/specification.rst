@@ -585,6 +585,13 @@ SLVT, since with LVT the insertion from the pin was 490 ps (run route-2).
    their clock from that buffer's input, about 35 ps early at SS. Each drives
    a whole stage's output mux, and the paths from it through the next stages'
    adders were the worst of the design (run cts-8).
+8. After the first setup repair, a register that still has less than 10 ps of
+   setup slack, and 120 ps or more on the paths that leave it, gets one or two
+   BUFx12 in front of its clock pin (about 19 ps each at SS), and repair runs
+   again for setup and hold. This useful skew serves the sums of the
+   three-slice multipliers, whose adders are the deepest logic of the design
+   (run route-7). Its registers are the ones listed by ``post_cts:`` in the
+   clock-tree log.
 
 Resets
 ~~~~~~
