@@ -205,7 +205,8 @@ signoff-function:
 	signoff run signoff/rsmp.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(WORK_HOME)/signoff-function
 
 # continuous integration: model, function checks, flow through placement, early sign-off, floorplan check
-# the function checks and the flow to placement share nothing, so they run side by side on split cores
+# the function checks and the flow to placement share nothing, so they run side by side; synthesis is mostly one
+# thread while the function checks run, and placement gets the cores after them
 ci:
 	$(MAKE) model-check
 	$(MAKE) -j 2 --output-sync=recurse ci-function ci-layout
@@ -216,8 +217,8 @@ ci-function:
 
 # -j1 keeps the flow's stages in order under the parallel make above
 ci-layout:
-	$(MAKE) -j1 synth place NUM_CORES=6 RSMP_PLACE_REPAIR=0
-	$(MAKE) -j1 early NUM_CORES=6
+	$(MAKE) -j1 synth place NUM_CORES=12 RSMP_PLACE_REPAIR=0
+	$(MAKE) -j1 early NUM_CORES=12
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
 
