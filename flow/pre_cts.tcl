@@ -141,9 +141,6 @@ proc split_leaf_gate {gate} {
   }
   set count [llength $sinks]
   set groups [expr {($count + $::leaf_gate_sinks - 1) / $::leaf_gate_sinks}]
-  if {$groups < 2} {
-    return 0
-  }
   set columns [expr {int(ceil(sqrt($groups)))}]
   set per_column [expr {($count + $columns - 1) / $columns}]
   set sorted [lsort -integer -index 1 $sinks]
@@ -193,6 +190,21 @@ foreach inst [$block getInsts] {
   }
 }
 puts "pre_cts: $clones leaf gate clones, at most $::leaf_gate_sinks registers a gate"
+
+# Every leaf gate, clone or not, now sits at the centre of its registers and is sized again for them. An ICGx1 that
+# placement had left 44 um from its five registers gave them 88 ps of clock slew at TT against 60 (run route-7).
+set resized {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^ICGx\w+_ASAP7_75t_(\w+)$} $master -> vt] || [string match u_clocks.u_gate_* [$inst getName]]} continue
+  set sinks [expr {[[[$inst findITerm GCLK] getNet] getITermCount] - 1}]
+  foreach {limit cell} {4 ICGx1 8 ICGx2 12 ICGx3 1000 ICGx4} {
+    if {$sinks <= $limit} break
+  }
+  $inst swapMaster [[$block getDataBase] findMaster ${cell}_ASAP7_75t_$vt]
+  dict incr resized $cell
+}
+puts "pre_cts: leaf gates sized $resized"
 global_connect
 detailed_placement
 
