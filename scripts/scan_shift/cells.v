@@ -12,7 +12,47 @@ module SDFHx1_ASAP7_75t_R (QN, D, SE, SI, CLK);
     QN <= #0.01 SE ? ~SI : ~D;
 endmodule
 
+module SDFHx2_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+
+  always @(posedge CLK)
+    QN <= #0.01 SE ? ~SI : ~D;
+endmodule
+
+module SDFHx3_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+
+  always @(posedge CLK)
+    QN <= #0.01 SE ? ~SI : ~D;
+endmodule
+
+module SDFHx4_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+
+  always @(posedge CLK)
+    QN <= #0.01 SE ? ~SI : ~D;
+endmodule
+
 module DFFHQNx1_ASAP7_75t_R (QN, D, CLK);
+  output reg QN;
+  input D, CLK;
+
+  always @(posedge CLK)
+    QN <= #0.01 ~D;
+endmodule
+
+module DFFHQNx2_ASAP7_75t_R (QN, D, CLK);
+  output reg QN;
+  input D, CLK;
+
+  always @(posedge CLK)
+    QN <= #0.01 ~D;
+endmodule
+
+module DFFHQNx3_ASAP7_75t_R (QN, D, CLK);
   output reg QN;
   input D, CLK;
 
@@ -77,7 +117,67 @@ module ICGx2_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   assign GCLK = CLK & enable;
 endmodule
 
+module ICGx2p67DC_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable;
+
+  always @(ENA or SE or CLK)
+    if (!CLK)
+      enable = ENA | SE;
+
+  assign GCLK = CLK & enable;
+endmodule
+
+module ICGx3_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable;
+
+  always @(ENA or SE or CLK)
+    if (!CLK)
+      enable = ENA | SE;
+
+  assign GCLK = CLK & enable;
+endmodule
+
 module ICGx4_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable;
+
+  always @(ENA or SE or CLK)
+    if (!CLK)
+      enable = ENA | SE;
+
+  assign GCLK = CLK & enable;
+endmodule
+
+module ICGx4DC_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable;
+
+  always @(ENA or SE or CLK)
+    if (!CLK)
+      enable = ENA | SE;
+
+  assign GCLK = CLK & enable;
+endmodule
+
+module ICGx5_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable;
+
+  always @(ENA or SE or CLK)
+    if (!CLK)
+      enable = ENA | SE;
+
+  assign GCLK = CLK & enable;
+endmodule
+
+module ICGx5p33DC_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA, SE, CLK;
   reg enable;
