@@ -246,6 +246,18 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - not routed
      - cts-8.rst
 
+   * - route-7
+     - sign-off
+     - 114,892
+     - 15,313
+     - 137.70 x 206.55 (die 2:3)
+     - -46.9
+     - -209.4
+     - +0.6 (FF)
+     - 0
+     - 0
+     - route-7.rst
+
 Testbench runs are recorded in bench-1, bench-2 and bench-3; the RTL freeze in
 rtl-freeze.
 
