@@ -121,8 +121,14 @@ Own scripts
      - pass: no control output unknown in six runs
    * - scan shift
      - fail in the run: no model for ICGx5 (and SDFHx2) in the simulation's
-       cell file. With the models added (commit ebdf7b8) the script passed on
-       this netlist, 8 chains and 14,727 flops, run from the main checkout.
+       cell file, so its check on a broken chain failed too. With the models
+       added (commit ebdf7b8) the script passed on this netlist, 8 chains and
+       14,727 flops, run from the main checkout.
+   * - idle power
+     - pass: 1.612 mW idle against 74.168 mW at full load (2.2%, TT)
+
+The whole target took 163 minutes and ended
+``make signoff: failed: signoff clock-report scan-shift scan-shift-bad``.
 
 Against route-4 the clk_core mean insertion at SS fell from 353.1 to 314.8 ps
 and the latest register from 385.5 to 351.3 ps, while the spread grew from 46
