@@ -17,7 +17,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_H
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' RSMP_PLACE_REPAIR=$(RSMP_PLACE_REPAIR)
 
 PHONY_OWN := design-shares design-shares-bad reset-sim reset-sim-bad clock-report clock-report-bad scan-shift scan-shift-bad power power-bad
-.PHONY: $(PHONY_OWN) restitch picture ci ci-function ci-layout model-check bench-36 signoff-function all synth floorplan place cts route timing block-points early check-floorplan check-floorplan-bad \
+.PHONY: $(PHONY_OWN) restitch picture eco ci ci-function ci-layout model-check bench-36 signoff-function all synth floorplan place cts route timing block-points early check-floorplan check-floorplan-bad \
   signoff model bench clean
 
 all: place
@@ -75,6 +75,7 @@ OWN_CHECKS := design-shares clock-report reset-sim scan-shift power
 OWN_BAD_CHECKS := design-shares-bad clock-report-bad reset-sim-bad scan-shift-bad power-bad
 signoff:
 	$(ORFS) finish
+	$(MAKE) eco
 	$(ORFS) gds
 	failed=""; \
 	signoff run signoff/rsmp.toml -j $(NUM_CORES) || failed="$$failed signoff"; \
@@ -82,6 +83,14 @@ signoff:
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	echo "make signoff: failed:$${failed:- none}"; test -z "$$failed"
+
+# ECO on the routed and filled database: cells on the last setup misses at SS become SLVT, then the final report
+# is made again from the changed database
+eco:
+	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill_routed.odb
+	ECO_INPUT=$(RESULTS)/6_1_fill_routed.odb ECO_SPEF=$(RESULTS)/6_final.spef ECO_OUTPUT=$(RESULTS)/6_1_fill.odb \
+	  ECO_REPORT=$(REPORTS)/eco_vt.txt openroad -exit -no_splash -threads $(NUM_CORES) flow/eco_vt.tcl
+	$(ORFS) do-6_report
 
 # own measurements on the routed design, each also run on a bad input that it must reject
 OWN_HOME := $(CURDIR)/build/own
