@@ -127,23 +127,24 @@ so, and the item is listed in ``signoff/pending``.
      - serious
      - Pin at mid-height on the west edge; a strong root gate; leaf gates that
        drive their flops unbuffered; a per-stage budget.
-     - ``make clock-report`` on the routed database of run route-4: 385.5 ps
-       at SS (mean 353.1 ps) and 290.4 ps at TT, over the limit at SS, listed
-       in ``signoff/pending`` (route-2, with an LVT clock path: 489.8 ps).
-       The pin, mux and root gate take 120 ps to the root gate's clock pin
-       against the 100 ps budgeted for all three.
+     - ``make clock-report`` on the routed database of run route-9: 363.9 ps
+       at SS (mean 314.1 ps) and 274.1 ps at TT, over the limit at SS, listed
+       in ``signoff/pending``. The latest registers are multiplier sums that the
+       flow clocks late for setup; without that step route-7 gave 351.3 ps
+       (route-4: 385.5 ps, route-2 with an LVT clock path: 489.8 ps). The pin
+       and the mux take 99.5 ps to the root gates' clock pins and the clk_half
+       gate 30.9 ps more, against the 100 ps budgeted for all three.
    * - R14
      - A divider flop and bypass mux on clk_qtr's path only give 103 ps of
        skew at ratio paths.
      - serious
      - Every domain passes through one root gate of the same cell; divided
        clocks are generated on the gate outputs.
-     - ``make clock-report`` on the routed database of run route-4: 24.6 ps
+     - ``make clock-report`` on the routed database of run route-9: 38.1 ps
        of skew at the ratio paths at SS, with the divided trees balanced to
        the clk_core registers after the tree (the stock tree had given about
-       500 ps, run cts-1). The sign-off run of route-4 meets setup on clk_half
-       and clk_qtr at SS (+163.2 and +362.2 ps) and hold on them at FF (+10.2
-       and +11.2 ps).
+       500 ps, run cts-1). The sign-off run of route-9 meets setup and hold on
+       every clock at every corner.
    * - R15
      - At ratio 1 a bin-buffer macro gets a read and a write in one cycle.
      - moderate

@@ -258,6 +258,30 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - 0
      - route-7.rst
 
+   * - route-8 (from route-7's placement)
+     - sign-off
+     - 114,892
+     - 15,313
+     - 137.70 x 206.55 (die 2:3)
+     - -2.3
+     - -2.3
+     - +3.5 (FF)
+     - 0
+     - 0
+     - route-8.rst
+
+   * - route-9 (from route-7's placement, ECO)
+     - sign-off
+     - 114,892
+     - 15,313
+     - 137.70 x 206.55 (die 2:3)
+     - +1.0
+     - 0
+     - +1.9 (FF)
+     - 0
+     - 0
+     - route-9.rst
+
 Testbench runs are recorded in bench-1, bench-2 and bench-3; the RTL freeze in
 rtl-freeze.
 

@@ -10,15 +10,16 @@ cycle. The block is implemented in ASAP7 at 1.0 GHz on clk_core, with clk_half
 (AXI4-Lite) and clk_qtr divided on the block, eight SRAM macros and a scan
 shift mode with eight chains.
 
-![routed layout, run route-4](runs/route-4.png)
+![routed layout, run route-9](runs/route-9.png)
 
-The design is not signed off. Run route-4 built it with one `make signoff`
-from a clean clone: synthesis to GDS, the whole sign-off run in both modes and
-the project's own scripts. Sign-off ends `SIGNOFF OPEN` with 26 checks
-passing, among them grid, IR drop, DRC, LVS, hold, slew and clock slew. The
-open items are setup at SS (-11.6 ps on 16 endpoints), the RTL register
-comparison and clk_core's insertion delay at SS (385.5 ps against 350), each
-listed in `signoff/pending` (see "Status").
+The design is not signed off. Run route-9, on the resized outline, met setup
+and hold in both modes at every corner (+1.0 ps at SS after the ECO stage),
+and its sign-off run passed 27 checks, the RTL comparison, DRC, LVS and IR
+drop among them. It failed only `clocks`, on clock slew at TT on two registers
+(81.6 ps against 60), which is listed in `signoff/pending`. Of the project's own
+targets, clk_core's insertion delay at SS (363.9 ps against 350) is missed.
+Route-7 ran the whole flow and sign-off in one `make signoff` from a clean
+clone; route-9 restarted from its placement (see "Status").
 
 ## Documents
 
@@ -48,20 +49,23 @@ This runs the model's unit tests and checks the committed vectors against the
 model, `signoff run signoff/rsmp.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement, `signoff run --early` on the placed database, and
 the floorplan and scan check (which is also shown to reject a bad floorplan).
-`.ci/run` calls it with 12 threads; from a clean clone with an empty HOME it
-passed in 34 minutes on commit 228cc16, with the outline sized again and its
-floorplan check passing at 54.0% (run place-7; 46 and 50 minutes before the
-RTL change, run place-6). That misses the 20 minutes aimed at; most of it is
-synthesis, placement and mutants. On commit 373b9dc, before the outline was
-sized again, it failed on the floorplan check's utilization (run place-7).
-Later commits change documents only.
+The function checks run beside synthesis and placement, and CI places
+without the setup repair (`RSMP_PLACE_REPAIR=0`), since it judges constraints,
+the floorplan and legality rather than timing. `.ci/run` calls it with 12
+threads. From a clean clone with an empty HOME it passed in 27 minutes on
+commit d3507b0, on a machine shared with two flow runs, against 34 minutes
+alone on commit 228cc16 with everything in series. Whether it meets the 20
+minutes aimed at on an idle machine was not measured; commit 43b0662 then gave
+placement 12 threads instead of 6, and that commit's CI was not run here.
 
-`make signoff` builds the whole flow from the committed files to GDS, runs
-`signoff run signoff/rsmp.toml` (every check, both modes) and then the
-project's own measurements, each also on a bad input that it must reject. At
-12 threads it took 136 minutes from a clean clone (run route-4), with a peak of
-19 GB in detailed routing. Every miss stands in `signoff/pending` with its
-figure.
+`make signoff` builds the whole flow from the committed files to GDS, with an
+ECO stage after the final report (`make eco`: cells on the last setup misses
+at SS become their SLVT twins, and the report is made again), runs `signoff run
+signoff/rsmp.toml` (every check, both modes) and then the project's own
+measurements, each also on a bad input that it must reject. At 12 threads it
+took 163 minutes from a clean clone (run route-7, before the ECO stage
+existed, on a shared machine), with a peak of 18.5 GB in detailed routing.
+Every miss stands in `signoff/pending` with its figure.
 
 | target | what it measures |
 | --- | --- |
@@ -90,49 +94,60 @@ commit a1e7377: die 142.02 x 213.03 um, core 137.7 x 206.55 um, both 2:3,
 
 ## Targets and results
 
-Figures of run route-4 come from its sign-off run at the slow corner (SS)
-unless stated. Route-4 used the outline of the RTL freeze (die 149.96 x 224.91
-um); the outline has since been sized again for 54% at synthesis (see "RTL
-freeze") and has not been routed yet.
+Figures of run route-9 come from its sign-off run at the slow corner (SS)
+unless stated. Route-9 is on the outline sized again for 54% at synthesis (see
+"RTL freeze").
 
 | target | limit | result | from |
 | --- | --- | --- | --- |
-| clk_core setup, SS / TT / FF | met | -11.6 ps (16 endpoints) / +198.2 ps / +272.6 ps | run route-4 |
-| clk_half, clk_qtr setup, SS | met | +163.2 ps, +362.2 ps | run route-4 |
-| hold, every corner and mode | met | +5.2 ps at FF (func and shift) | run route-4 |
-| scan shift setup | met | +4,658.6 ps | run route-4 |
-| skew within each domain | at most 80 ps | 30.1 ps | run route-4, `make clock-report` |
-| skew at ratio paths | at most 80 ps | 24.6 ps | run route-4, `make clock-report` |
-| insertion from the `clk_core` pin | 350 ps, 420 ps through a divider | 385.5 ps clk_core, 393.3 ps clk_half, 376.7 ps clk_qtr at SS (290.4 ps clk_core at TT) | run route-4, `make clock-report` |
-| idle power | at most 15% of full load | 1.752 mW against 72.616 mW, 2.4% (TT) | run route-4, `make power` |
-| flops behind clock gates | at least 90% | 98.2% (13.0% behind leaf gates) | run route-4, `make design-shares` |
-| SLVT instances | at most 35% | 12.2% | run route-4, `make design-shares` |
-| utilization and outline | 54% at synthesis, 2:3 | route-4: 48.2% at synthesis on the freeze outline, 56.2% routed; configuration now 54.0% at synthesis; die 2:3 in both | run route-4, `make design-shares`, CI floorplan check |
-| scan shift, eight chains | every chain returns its pattern | 14,767 flops, 8 chains, pass | run route-4, `make scan-shift` |
-| four-state reset simulation | no control output unknown | 0 unknown in six sequences, pass | run route-4, `make reset-sim` |
-| static IR drop | at most 3% | 2.31% (16.2 mV) | run route-4 |
-| DRC, LVS | clean | 0 deck violations, every pin traced | run route-4 |
-| slew and clock slew | 0.32 ns, 60 ps | met (clock slew 59.2 ps at TT) | run route-4 |
-| latency, clk_core cycles | at most 200 | 181 at ratio 4/3, 193 with a carry of +3 | runs bench-3, route-4 |
-| input and output rate at 4/3, scaled by 48/36 | at least 1.5 and 2.0 | 1.5 and 2.0 | run route-4 (sign-off goals) |
-| testbench | every run passes on RTL and on the final netlist | 12 of 12 (bench and gatesim pass) | run route-4 |
-| coverage | 90% of lines and branches | 100% and 100% | run route-4 |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | run route-4 |
-| cells at synthesis | about 50,000 planned, 150,000 allowed | 115,247 (128,599 routed) | run route-4 |
+| setup, SS / TT / FF | met | +1.0 ps / +203.2 ps / +275.2 ps, worst on clk_core | run route-9 |
+| hold, every corner and mode | met | +1.9 ps at FF (func and shift) | run route-9 |
+| scan shift setup | met | +4,641.1 ps | run route-9 |
+| skew within each domain | at most 80 ps | 52.0 ps | run route-9, `make clock-report` |
+| skew at ratio paths | at most 80 ps | 38.1 ps | run route-9, `make clock-report` |
+| insertion from the `clk_core` pin | 350 ps, 420 ps through a divider | 363.9 ps clk_core (mean 314.1 ps), 326.0 ps clk_half and clk_qtr at SS (274.1 ps clk_core at TT); missed | run route-9, `make clock-report` |
+| idle power | at most 15% of full load | see `runs/route-9.rst`; 1.612 mW against 74.168 mW, 2.2% (TT) in route-7 | runs route-7, route-9, `make power` |
+| flops behind clock gates | at least 90% | 98.2% (13.5% behind leaf gates) | run route-9, `make design-shares` |
+| SLVT instances | at most 35% | 13.5% | run route-9, `make design-shares` |
+| utilization and outline | 54% at synthesis, 2:3 | 53.8% at synthesis, 63.8% routed (sign-off's figure); die 142.02 x 213.03 um and core 137.7 x 206.55 um, both 2:3 | run route-9, `make design-shares`, CI floorplan check |
+| scan shift, eight chains | every chain returns its pattern | 14,727 flops, 8 chains, pass | run route-9, `make scan-shift` |
+| four-state reset simulation | no control output unknown | 0 unknown in six sequences, pass | run route-9, `make reset-sim` |
+| static IR drop | at most 3% | 2.39% (16.7 mV) | run route-9 |
+| DRC, LVS | clean | 0 deck violations, every pin traced | run route-9 |
+| slew and clock slew | 0.32 ns, 60 ps | slew met; clock slew 81.6 ps at TT on 2 of 14,742 clock pins, missed | run route-9 |
+| latency, clk_core cycles | at most 200 | 181 at ratio 4/3, 193 with a carry of +3 | runs bench-3, route-9 |
+| input and output rate at 4/3, scaled by 48/36 | at least 1.5 and 2.0 | 1.5 and 2.0 | run route-9 (sign-off goals) |
+| testbench | every run passes on RTL and on the final netlist | 12 of 12 (bench and gatesim pass) | run route-9 |
+| coverage | 90% of lines and branches | 100% and 100% | run route-9 |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | run route-9 |
+| RTL comparison of the final netlist | proved | pass, 3 of 47,618 points on random cycles | run route-9 |
+| cells at synthesis | about 50,000 planned, 150,000 allowed | 114,892 (132,858 routed) | run route-9 |
 
 ## Status
 
 Done: the specification and interface, the review table, the bit-exact model,
 the RTL (frozen, one change since), the testbench with full coverage, the flow
 to a routed GDS with the plan's clock structure and power grid, `make signoff`
-in one invocation from a clean clone (run route-4), and the project's own
-measurement scripts, each shown to fail on a bad input.
+in one invocation from a clean clone (runs route-4 and route-7), an ECO stage,
+and the project's own measurement scripts, each shown to fail on a bad input.
+Synthesis keeps the RTL's register names, so that the RTL comparison passes
+(run synth-2).
 
-Open, each in `signoff/pending` with its figure: setup at SS in the inverse
-engine's shared multiplier (-11.6 ps), clk_core's insertion delay at SS, and
-the RTL comparison of 2,305 registers, whose matching is not analysed yet. The
-outline sized again after route-4 has been through placement in CI only (run
-place-7); run route-5, the first whole run on it, was stopped in its clock-tree
-stage. At
-`BLOCK_POINTS` 36 the `returns` run fails in the testbench's own splitting of a
-large return sum (runs/bench-1.rst).
+Route-9 is not one `make signoff`: it started from route-7's placement with
+the clock hooks of commit b58730f, and the ECO stage, sign-off and the own
+scripts were run on its database by hand with the commands that `make signoff`
+runs. A whole `make signoff` of the current commit has not been run.
+
+Open, each in `signoff/pending` with its figure:
+
+- Clock slew at TT on two registers of the ramp, behind a leaf gate clone
+  whose registers lie in two groups 110 um apart. The split needs a bound on
+  a clone's spread.
+- clk_core insertion at SS, 363.9 ps. The useful-skew step delays the
+  multiplier sums that the deepest adders feed, and those registers are now the
+  latest. Clocking the registers that launch into them early instead (they had
+  185 to 515 ps to spare on their inputs in route-7) would keep the setup gain
+  without raising the insertion; that variant has not been run.
+
+At `BLOCK_POINTS` 36 the `returns` run fails in the testbench's own splitting
+of a large return sum (runs/bench-1.rst).
