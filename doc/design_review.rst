@@ -77,7 +77,7 @@ so, and the item is listed in ``signoff/pending``.
        while ``eq_valid`` is 1); ``make reset-sim``, a four-state Icarus run of
        the gate-level netlist from power-up through six reset sequences, with
        no control output unknown on the placed netlist and on the routed
-       netlists of runs route-2, route-3 and route-4.
+       netlists of runs route-2, route-3, route-4, route-7 and route-9.
    * - R8
      - A gated slot sequencer loses cycles in idle spans and moves later blocks
        off the clk_qtr edge; ``div_sync`` while running shortens a clk_qtr
@@ -93,10 +93,11 @@ so, and the item is listed in ``signoff/pending``.
      - serious
      - The flow's SDC leaves ``scan_mode`` and ``scan_en`` free; divided clocks
        come from root gates, so shift needs no bypass; lockup latches.
-     - Sign-off shift mode in run route-4: setup +4,658.6 ps at SS and hold
-       +5.2 ps at FF (five scan links missed by up to 5.8 ps in route-2, one
+     - Sign-off shift mode in run route-9: setup +4,641.1 ps at SS and hold
+       +1.9 ps at FF (five scan links missed by up to 5.8 ps in route-2, one
        scan input by 2.3 ps in route-3). ``make scan-shift``: all eight
-       chains shift on the routed netlists of route-2, route-3 and route-4.
+       chains shift on the routed netlists of route-2, route-3, route-4,
+       route-7 (with the cell models of commit ebdf7b8) and route-9.
    * - R10
      - A ratio taken at slot start makes the first block of the new ratio
        wait for the drain, above 200 cycles.

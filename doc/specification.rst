@@ -593,6 +593,11 @@ SLVT, since with LVT the insertion from the pin was 490 ps (run route-2).
    (run route-7). Its registers are the ones listed by ``post_cts:`` in the
    clock-tree log.
 
+After the final report, ``make signoff`` runs an ECO stage on the routed and
+filled database: every LVT or RVT cell on a setup path under 5 ps at SS
+becomes its SLVT twin, which keeps footprint and pins, so the routing stands,
+and the final report and GDS are made again (``flow/eco_vt.tcl``, run route-9).
+
 Resets
 ~~~~~~
 
