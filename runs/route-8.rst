@@ -70,6 +70,12 @@ buffer as the bypass selects are, would give the same setup gain and lower
 their insertion. They had 185 to 515 ps of slack on their own inputs at the
 clock-tree stage of route-7. That variant has not been run.
 
+Own scripts in the clone: design shares passed (98.2% gated, 13.5% SLVT, die
+2:3), the reset simulation passed, power passed (1.624 mW idle against
+74.512 mW, 2.2%), and the scan shift stopped on the missing ICGx5 model as in
+route-7; it was not run again on this netlist. The target took 136 minutes
+from the clock-tree stage.
+
 ECO
 ---
 
