@@ -106,7 +106,7 @@ unless stated. Route-9 is on the outline sized again for 54% at synthesis (see
 | skew within each domain | at most 80 ps | 52.0 ps | run route-9, `make clock-report` |
 | skew at ratio paths | at most 80 ps | 38.1 ps | run route-9, `make clock-report` |
 | insertion from the `clk_core` pin | 350 ps, 420 ps through a divider | 363.9 ps clk_core (mean 314.1 ps), 326.0 ps clk_half and clk_qtr at SS (274.1 ps clk_core at TT); missed | run route-9, `make clock-report` |
-| idle power | at most 15% of full load | see `runs/route-9.rst`; 1.612 mW against 74.168 mW, 2.2% (TT) in route-7 | runs route-7, route-9, `make power` |
+| idle power | at most 15% of full load | 1.549 mW against 73.869 mW, 2.1% (TT) | run route-9, `make power` |
 | flops behind clock gates | at least 90% | 98.2% (13.5% behind leaf gates) | run route-9, `make design-shares` |
 | SLVT instances | at most 35% | 13.5% | run route-9, `make design-shares` |
 | utilization and outline | 54% at synthesis, 2:3 | 53.8% at synthesis, 63.8% routed (sign-off's figure); die 142.02 x 213.03 um and core 137.7 x 206.55 um, both 2:3 | run route-9, `make design-shares`, CI floorplan check |
