@@ -113,5 +113,6 @@ Own scripts
    * - idle power
      - pass: 1.549 mW idle against 73.869 mW at full load (2.1%, TT)
 
-The bad-input runs of the own scripts followed in the same loop; their
-results are in the clone's log and were not read for this record.
+The bad-input runs of the five scripts followed in the same loop, and each
+rejected its bad input as its target requires; of the ten targets only
+``clock-report`` failed.

@@ -52,11 +52,10 @@ the floorplan and scan check (which is also shown to reject a bad floorplan).
 The function checks run beside synthesis and placement, and CI places
 without the setup repair (`RSMP_PLACE_REPAIR=0`), since it judges constraints,
 the floorplan and legality rather than timing. `.ci/run` calls it with 12
-threads. From a clean clone with an empty HOME it passed in 27 minutes on
-commit d3507b0, on a machine shared with two flow runs, against 34 minutes
-alone on commit 228cc16 with everything in series. Whether it meets the 20
-minutes aimed at on an idle machine was not measured; commit 43b0662 then gave
-placement 12 threads instead of 6, and that commit's CI was not run here.
+threads. From a clean clone with an empty HOME it passed in 20 minutes 10
+seconds on commit b9d4b55, while the machine also ran route-9's own scripts,
+against 34 minutes on commit 228cc16 with everything in series. That is just
+over the 20 minutes aimed at.
 
 `make signoff` builds the whole flow from the committed files to GDS, with an
 ECO stage after the final report (`make eco`: cells on the last setup misses
