@@ -282,6 +282,42 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - 0
      - route-9.rst
 
+   * - ci-1 (CI clone of f700af9)
+     - synthesis, failed
+     - 114,892
+     - 15,313
+     - 137.70 x 206.55 (die 2:3)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - ci-3.rst
+
+   * - ci-2 (CI clones of def9e91 and d3507b0)
+     - placement
+     - 114,892
+     - 15,313
+     - 137.70 x 206.55 (die 2:3)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - ci-3.rst
+
+   * - ci-3 (CI clone of b9d4b55)
+     - placement
+     - 114,892
+     - 15,313
+     - 137.70 x 206.55 (die 2:3)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - ci-3.rst
+
 Testbench runs are recorded in bench-1, bench-2 and bench-3; the RTL freeze in
 rtl-freeze.
 
