@@ -247,17 +247,24 @@ unset_case_analysis [get_ports scan_mode]
 # Each stage bypass select fans out to a whole stage's output mux, and its buffers took 100 ps ahead of the muxes.
 # The selects take their clock one buffer early, from the input of their leaf buffer: the inverse engine's length-32
 # select started the worst paths at -11.9 ps, met by 17.9 ps after the move (run cts-8).
-set advanced 0
-foreach inst [$block getInsts] {
-  if {![string match *.bypass_stage* [$inst getName]]} continue
-  set clock_pin [$inst findITerm CLK]
+proc advance_clock {inst_name} {
+  set clock_pin [[[ord::get_db_block] findInst $inst_name] findITerm CLK]
   set driver [[$clock_pin getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
   set source [[[$driver getInst] findITerm A] getNet]
   $clock_pin disconnect
   $clock_pin connect $source
-  puts "post_cts: [$inst getName] clocked from [$source getName]"
-  incr advanced
+  return 1
+}
+set advanced 0
+foreach inst [$block getInsts] {
+  if {![string match *.bypass_stage* [$inst getName]]} continue
+  if {[advance_clock [$inst getName]]} {
+    puts "post_cts: [$inst getName] clocked one level early"
+    incr advanced
+  }
 }
 if {$advanced == 0} {
   error "post_cts: no stage bypass select on a leaf buffer"
@@ -269,30 +276,48 @@ estimate_parasitics -placement
 repair_design -slew_margin 20
 repair_timing_helper -setup
 
-# Useful skew: a register that still misses setup after repair, and whose own paths have room, gets its clock one or
-# two buffers late. The deep adders into the inverse engine's multiplier sums missed by 35 ps after repair, with
-# 360 ps or more to spare after those sums (run route-7).
-estimate_parasitics -placement
-set late_rows {}
-foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 10] {
-  lappend late_rows [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+# Useful skew: a register that launches a path still missing setup after repair, and whose own input has room,
+# takes its clock one or two levels early, from the input of its leaf buffer or of the buffer above. The deep adders
+# into the inverse engine's multiplier sums missed by 35 ps after repair, from partial products with 185 ps or more
+# of input slack (run route-7). Delaying the sums' clocks instead met them but set the insertion delay at 363.9 ps
+# against 350 (run route-9).
+set early_levels [dict create]
+foreach round {1 2} {
+  estimate_parasitics -placement
+  set launch_slack [dict create]
+  set launch_cell [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 4 -slack_max 10] {
+    set start [get_pins -quiet [get_full_name [get_property $path startpoint]]]
+    if {$start eq ""} continue
+    set cell [get_cells -of_objects $start]
+    if {![string match {[SD][DF]F*} [get_property $cell ref_name]]} continue
+    set name [get_full_name $cell]
+    set slack [get_property $path slack]
+    if {![dict exists $launch_slack $name] || $slack < [dict get $launch_slack $name]} {
+      dict set launch_slack $name $slack
+      dict set launch_cell $name $cell
+    }
+  }
+  dict for {name slack} $launch_slack {
+    set cell [dict get $launch_cell $name]
+    set input_slack [get_property [get_pins -of_objects $cell -filter "name==D"] slack_max]
+    if {$input_slack < 80} continue
+    set inst_name [[sta::sta_to_db_inst $cell] getName]
+    set levels [expr {$slack < -20 && $input_slack >= 120 ? 2 : 1}]
+    if {[dict exists $early_levels $inst_name]} {
+      set levels [expr {min($levels, 2 - [dict get $early_levels $inst_name])}]
+    }
+    set moved 0
+    for {set level 0} {$level < $levels} {incr level} {
+      incr moved [advance_clock $inst_name]
+    }
+    if {$moved == 0} continue
+    dict incr early_levels $inst_name $moved
+    puts [format "post_cts: round %d %s launches at %.1f ps with %.1f ps before it, clock %d levels early" \
+      $round $inst_name $slack $input_slack $moved]
+  }
 }
-set late_registers 0
-foreach row $late_rows {
-  lassign $row endpoint slack
-  set cell [get_cells -of_objects [get_pins $endpoint]]
-  if {![string match {[SD][DF]F*} [get_property $cell ref_name]]} continue
-  set output_slack [get_property [get_pins [get_full_name $cell]/QN] slack_max]
-  if {$output_slack < 120} continue
-  set inst_name [[sta::sta_to_db_inst $cell] getName]
-  set count [expr {min(2, int(ceil((10 - $slack) / 23.0)))}]
-  delay_branch late $inst_name CLK $count
-  puts [format "post_cts: %s at %.1f ps, %.1f ps after it, %d clock buffers" $inst_name $slack $output_slack $count]
-  incr late_registers
-}
-puts "post_cts: $late_registers registers clocked late"
-global_connect
-detailed_placement
+puts "post_cts: [dict size $early_levels] registers clocked early"
 estimate_parasitics -placement
 
 repair_timing_helper

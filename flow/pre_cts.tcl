@@ -127,8 +127,30 @@ if {$root_sinks != 4} {
 }
 
 # leaf gates drive their registers without a buffer, so a gate with more sinks is cloned, each clone taking the
-# sinks of one patch of the gate's spread
+# sinks of one patch of the gate's spread. A gate's registers are cut in two across their longer side until each
+# part holds at most 16 registers and spans at most 25 um either way. Cutting by columns of x alone had left a clone
+# with 14 registers at y = 17 to 31 um and two at 142 and 149 um, which saw 81.6 ps of clock slew at TT (run route-9).
 set ::leaf_gate_sinks 16
+set ::leaf_gate_span [expr {25 * $::dbu}]
+proc leaf_patches {sinks} {
+  set count [llength $sinks]
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+  set span_x [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set span_y [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {$count == 1 || ($count <= $::leaf_gate_sinks && max($span_x, $span_y) <= $::leaf_gate_span)} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 1 : 2}] $sinks]
+  if {$count > $::leaf_gate_sinks} {
+    # the first part takes whole gates' worth, so that no more clones are made than the count needs
+    set groups [expr {($count + $::leaf_gate_sinks - 1) / $::leaf_gate_sinks}]
+    set half [expr {(($groups + 1) / 2) * $::leaf_gate_sinks}]
+  } else {
+    set half [expr {$count / 2}]
+  }
+  return [concat [leaf_patches [lrange $sorted 0 [expr {$half - 1}]]] [leaf_patches [lrange $sorted $half end]]]
+}
 proc split_leaf_gate {gate} {
   set block [ord::get_db_block]
   set net [[$gate findITerm GCLK] getNet]
@@ -139,18 +161,7 @@ proc split_leaf_gate {gate} {
       lappend sinks [list $pin [$box xMin] [$box yMin]]
     }
   }
-  set count [llength $sinks]
-  set groups [expr {($count + $::leaf_gate_sinks - 1) / $::leaf_gate_sinks}]
-  set columns [expr {int(ceil(sqrt($groups)))}]
-  set per_column [expr {($count + $columns - 1) / $columns}]
-  set sorted [lsort -integer -index 1 $sinks]
-  set patches {}
-  for {set column 0} {$column < $columns} {incr column} {
-    set strip [lsort -integer -index 2 [lrange $sorted [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
-    for {set start 0} {$start < [llength $strip]} {incr start $::leaf_gate_sinks} {
-      lappend patches [lrange $strip $start [expr {$start + $::leaf_gate_sinks - 1}]]
-    }
-  }
+  set patches [leaf_patches $sinks]
   set index 0
   foreach patch $patches {
     set sum_x 0
