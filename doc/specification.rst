@@ -565,9 +565,13 @@ SLVT, since with LVT the insertion from the pin was 490 ps (run route-2).
    feeds every other root sink, so no buffer stands between the mux and the
    root gates. The root gates become ICGx5, whose clock pin loads the mux with
    2.2 fF against 5.9 fF for the ICGx8DC that the RTL names (run cts-8).
-3. A leaf gate with more than 16 registers is cloned, each clone taking the
-   registers of one patch of its spread, so that every leaf gate drives its
-   registers without a buffer.
+3. A leaf gate's registers are halved across their longer side until each
+   part holds at most 16 registers within 25 um either way, and the gate is
+   cloned once for each part, so that every leaf gate drives its registers
+   without a buffer. Every leaf gate is then placed at the centre of its
+   registers and sized for them (ICGx1 to ICGx4 for up to 4, 8, 12 and 16).
+   Cutting by columns alone had left a clone 110 um from two of its registers,
+   with 81.6 ps of clock slew at TT (run route-9).
 4. The tree builder buffers only the nets below the root gates and the free
    buffer (``clk_gated``, ``clk_half``, ``clk_qtr``, ``clk_free``), with BUFx12
    and clusters of up to 30 registers. Leaf gates are sinks of these trees.
@@ -585,13 +589,15 @@ SLVT, since with LVT the insertion from the pin was 490 ps (run route-2).
    their clock from that buffer's input, about 35 ps early at SS. Each drives
    a whole stage's output mux, and the paths from it through the next stages'
    adders were the worst of the design (run cts-8).
-8. After the first setup repair, a register that still has less than 10 ps of
-   setup slack, and 120 ps or more on the paths that leave it, gets one or two
-   BUFx12 in front of its clock pin (about 19 ps each at SS), and repair runs
+8. After the first setup repair, a register that launches a path with less
+   than 10 ps of setup slack, and has 80 ps or more at its own input, takes
+   its clock from the input of its leaf buffer, or one level higher for a path
+   under -20 ps with 120 ps at the input, in two rounds. Repair then runs
    again for setup and hold. This useful skew serves the sums of the
    three-slice multipliers, whose adders are the deepest logic of the design
-   (run route-7). Its registers are the ones listed by ``post_cts:`` in the
-   clock-tree log.
+   (run route-7), and leaves the insertion delay as it was. Delaying the
+   capturing sums instead had set the insertion at 363.9 ps (run route-9). The
+   registers are the ones listed by ``post_cts:`` in the clock-tree log.
 
 After the final report, ``make signoff`` runs an ECO stage on the routed and
 filled database: every LVT or RVT cell on a setup path under 5 ps at SS
