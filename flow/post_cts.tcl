@@ -277,45 +277,35 @@ repair_design -slew_margin 20
 repair_timing_helper -setup
 
 # Useful skew: a register that launches a path still missing setup after repair, and whose own input has room,
-# takes its clock one or two levels early, from the input of its leaf buffer or of the buffer above. The deep adders
-# into the inverse engine's multiplier sums missed by 35 ps after repair, from partial products with 185 ps or more
-# of input slack (run route-7). Delaying the sums' clocks instead met them but set the insertion delay at 363.9 ps
-# against 350 (run route-9).
+# takes its clock one level early per round, from the input of its leaf buffer, and at most two levels. The deep
+# adders into the inverse engine's multiplier sums missed by 35 ps after repair, from partial products with 185 ps
+# or more of input slack (run route-7). Delaying the sums' clocks instead met them but set the insertion delay at
+# 363.9 ps against 350 (run route-9). A sum takes every partial product of its multiplier, so each round looks at
+# every register's worst launched path rather than at a few paths per endpoint.
 set early_levels [dict create]
-foreach round {1 2} {
+foreach round {1 2 3} {
   estimate_parasitics -placement
-  set launch_slack [dict create]
-  set launch_cell [dict create]
-  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 4 -slack_max 10] {
-    set start [get_pins -quiet [get_full_name [get_property $path startpoint]]]
-    if {$start eq ""} continue
-    set cell [get_cells -of_objects $start]
-    if {![string match {[SD][DF]F*} [get_property $cell ref_name]]} continue
-    set name [get_full_name $cell]
-    set slack [get_property $path slack]
-    if {![dict exists $launch_slack $name] || $slack < [dict get $launch_slack $name]} {
-      dict set launch_slack $name $slack
-      dict set launch_cell $name $cell
+  set moved 0
+  foreach cell [get_cells -filter "ref_name=~*DF*"] {
+    set output_slack 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $output_slack} {
+        set output_slack $slack
+      }
     }
-  }
-  dict for {name slack} $launch_slack {
-    set cell [dict get $launch_cell $name]
+    if {$output_slack >= 10} continue
     set input_slack [get_property [get_pins -of_objects $cell -filter "name==D"] slack_max]
-    if {$input_slack < 80} continue
+    if {$input_slack eq "" || $input_slack < 80} continue
     set inst_name [[sta::sta_to_db_inst $cell] getName]
-    set levels [expr {$slack < -20 && $input_slack >= 120 ? 2 : 1}]
-    if {[dict exists $early_levels $inst_name]} {
-      set levels [expr {min($levels, 2 - [dict get $early_levels $inst_name])}]
-    }
-    set moved 0
-    for {set level 0} {$level < $levels} {incr level} {
-      incr moved [advance_clock $inst_name]
-    }
-    if {$moved == 0} continue
-    dict incr early_levels $inst_name $moved
+    if {[dict exists $early_levels $inst_name] && [dict get $early_levels $inst_name] >= 2} continue
+    if {![advance_clock $inst_name]} continue
+    dict incr early_levels $inst_name
+    incr moved
     puts [format "post_cts: round %d %s launches at %.1f ps with %.1f ps before it, clock %d levels early" \
-      $round $inst_name $slack $input_slack $moved]
+      $round $inst_name $output_slack $input_slack [dict get $early_levels $inst_name]]
   }
+  if {$moved == 0} break
 }
 puts "post_cts: [dict size $early_levels] registers clocked early"
 estimate_parasitics -placement
