@@ -203,14 +203,28 @@ foreach inst [$block getInsts] {
 puts "pre_cts: $clones leaf gate clones, at most $::leaf_gate_sinks registers a gate"
 
 # Every leaf gate, clone or not, now sits at the centre of its registers and is sized again for them. An ICGx1 that
-# placement had left 44 um from its five registers gave them 88 ps of clock slew at TT against 60 (run route-7).
+# placement had left 44 um from its five registers gave them 88 ps of clock slew at TT against 60 (run route-7). The
+# load counts each register and each 4 um of the registers' half-perimeter, since an ICGx1 at the centre of two
+# registers 23 um apart still gave 75.6 ps at SS with placement parasitics (run cts-10).
 set resized {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^ICGx\w+_ASAP7_75t_(\w+)$} $master -> vt] || [string match u_clocks.u_gate_* [$inst getName]]} continue
-  set sinks [expr {[[[$inst findITerm GCLK] getNet] getITermCount] - 1}]
+  set xs {}
+  set ys {}
+  foreach pin [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$pin isInputSignal]} {
+      set box [[$pin getInst] getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set half_perimeter [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($::dbu)}]
+  set load [expr {[llength $xs] + $half_perimeter / 4.0}]
   foreach {limit cell} {4 ICGx1 8 ICGx2 12 ICGx3 1000 ICGx4} {
-    if {$sinks <= $limit} break
+    if {$load <= $limit} break
   }
   $inst swapMaster [[$block getDataBase] findMaster ${cell}_ASAP7_75t_$vt]
   dict incr resized $cell
