@@ -277,15 +277,30 @@ repair_design -slew_margin 20
 repair_timing_helper -setup
 
 # Useful skew: a register that launches a path still missing setup after repair, and whose own input has room,
-# takes its clock one level early per round, from the input of its leaf buffer, and at most two levels. The deep
-# adders into the inverse engine's multiplier sums missed by 35 ps after repair, from partial products with 185 ps
-# or more of input slack (run route-7). Delaying the sums' clocks instead met them but set the insertion delay at
-# 363.9 ps against 350 (run route-9). A sum takes every partial product of its multiplier, so each round looks at
-# every register's worst launched path rather than at a few paths per endpoint.
+# is clocked one level early per round, at most two. The deep adders into the inverse engine's multiplier sums missed
+# by 35 ps after repair, from partial products with 185 ps or more of input slack (run route-7). Delaying the sums'
+# clocks instead met them but set the insertion delay at 363.9 ps against 350 (run route-9). A sum takes every
+# partial product of its multiplier, so each round looks at every register's worst launched path. The early
+# registers of one leaf get a BUFx12 of their own, fed from the net above the leaf's parent buffer: hung on the
+# parent's net itself, they loaded it with up to 31 pins and gave back most of the gain (run route-10).
+proc early_source {net} {
+  set leaf [$net getFirstOutput]
+  if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} {
+    return NULL
+  }
+  set parent [[[$leaf getInst] findITerm A] getNet]
+  set driver [$parent getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return NULL
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
 set early_levels [dict create]
+set early_serial 0
 foreach round {1 2 3} {
   estimate_parasitics -placement
-  set moved 0
+  set groups [dict create]
+  set sources [dict create]
   foreach cell [get_cells -filter "ref_name=~*DF*"] {
     set output_slack 1e9
     foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
@@ -297,17 +312,72 @@ foreach round {1 2 3} {
     if {$output_slack >= 10} continue
     set input_slack [get_property [get_pins -of_objects $cell -filter "name==D"] slack_max]
     if {$input_slack eq "" || $input_slack < 80} continue
-    set inst_name [[sta::sta_to_db_inst $cell] getName]
-    if {[dict exists $early_levels $inst_name] && [dict get $early_levels $inst_name] >= 2} continue
-    if {![advance_clock $inst_name]} continue
-    dict incr early_levels $inst_name
-    incr moved
+    set inst [sta::sta_to_db_inst $cell]
+    if {[dict exists $early_levels [$inst getName]] && [dict get $early_levels [$inst getName]] >= 2} continue
+    set net [[$inst findITerm CLK] getNet]
+    set source [early_source $net]
+    if {$source eq "NULL"} continue
+    set key "[$source getId] [$net getId]"
+    dict set sources $key $source
+    dict lappend groups $key $inst
+    dict incr early_levels [$inst getName]
     puts [format "post_cts: round %d %s launches at %.1f ps with %.1f ps before it, clock %d levels early" \
-      $round $inst_name $output_slack $input_slack [dict get $early_levels $inst_name]]
+      $round [$inst getName] $output_slack $input_slack [dict get $early_levels [$inst getName]]]
   }
-  if {$moved == 0} break
+  if {[dict size $groups] == 0} break
+  dict for {key members} $groups {
+    set source [dict get $sources $key]
+    set buffer [odb::dbInst_create $block [[$block getDataBase] findMaster $::clock_buffer_master] "clkearly_[incr early_serial]"]
+    set net [odb::dbNet_create $block "clkearly_net_$early_serial"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      set pin [$inst findITerm CLK]
+      $pin disconnect
+      $pin connect $net
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "post_cts: round $round, [dict size $groups] early clock buffers"
+  global_connect
+  detailed_placement
 }
 puts "post_cts: [dict size $early_levels] registers clocked early"
+
+# An early register launches one level sooner into the scan input of the next register of its chain as well, and
+# that path is short. Each such scan input gets two BUFx2 per level, since the repair below reads hold with slow
+# delays at the fast corner: after the first version of this step the scan input behind an early register missed
+# hold by 22.2 ps at FF (run route-10).
+set hold_master [[$block getDataBase] findMaster BUFx2_ASAP7_75t_R]
+set padded 0
+dict for {name levels} $early_levels {
+  set output [[[$block findInst $name] findITerm QN] getNet]
+  if {$output eq "NULL"} continue
+  foreach pin [$output getITerms] {
+    if {[[$pin getMTerm] getName] ne "SI"} continue
+    set location [[$pin getInst] getLocation]
+    for {set index 0} {$index < 2 * $levels} {incr index} {
+      set buffer [odb::dbInst_create $block $hold_master "scan_hold_[incr padded]"]
+      set net [odb::dbNet_create $block "scan_hold_net_$padded"]
+      [$buffer findITerm A] connect [$pin getNet]
+      [$buffer findITerm Y] connect $net
+      $pin disconnect
+      $pin connect $net
+      $buffer setLocation {*}$location
+      $buffer setPlacementStatus PLACED
+    }
+  }
+}
+puts "post_cts: $padded hold buffers on scan inputs behind early registers"
+global_connect
+detailed_placement
 estimate_parasitics -placement
 
 repair_timing_helper
