@@ -281,9 +281,10 @@ repair_timing_helper -setup
 # by 35 ps after repair, from partial products with 185 ps or more of input slack (run route-7). Delaying the sums'
 # clocks instead met them but set the insertion delay at 363.9 ps against 350 (run route-9). A sum takes every
 # partial product of its multiplier, so each round looks at every register's worst launched path. The early
-# registers of one leaf get a BUFx12 of their own, fed from the net above the leaf's parent buffer: hung on the
-# parent's net itself, they loaded it with up to 31 pins and gave back most of the gain (run route-10).
-proc early_source {net} {
+# registers below one parent buffer get BUFx12 of their own, for up to 24 registers each, fed from the parent's
+# input: hung on the parent's net itself, they loaded it with up to 31 pins and gave back most of the gain (run
+# route-10).
+proc early_parent {net} {
   set leaf [$net getFirstOutput]
   if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} {
     return NULL
@@ -293,14 +294,14 @@ proc early_source {net} {
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     return NULL
   }
-  return [[[$driver getInst] findITerm A] getNet]
+  return $parent
 }
 set early_levels [dict create]
 set early_serial 0
 foreach round {1 2 3} {
   estimate_parasitics -placement
   set groups [dict create]
-  set sources [dict create]
+  set parents [dict create]
   foreach cell [get_cells -filter "ref_name=~*DF*"] {
     set output_slack 1e9
     foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
@@ -314,38 +315,43 @@ foreach round {1 2 3} {
     if {$input_slack eq "" || $input_slack < 80} continue
     set inst [sta::sta_to_db_inst $cell]
     if {[dict exists $early_levels [$inst getName]] && [dict get $early_levels [$inst getName]] >= 2} continue
-    set net [[$inst findITerm CLK] getNet]
-    set source [early_source $net]
-    if {$source eq "NULL"} continue
-    set key "[$source getId] [$net getId]"
-    dict set sources $key $source
-    dict lappend groups $key $inst
+    set parent [early_parent [[$inst findITerm CLK] getNet]]
+    if {$parent eq "NULL"} continue
+    dict set parents [$parent getId] $parent
+    lassign [$inst getLocation] x y
+    dict lappend groups [$parent getId] [list $inst $x $y]
     dict incr early_levels [$inst getName]
     puts [format "post_cts: round %d %s launches at %.1f ps with %.1f ps before it, clock %d levels early" \
       $round [$inst getName] $output_slack $input_slack [dict get $early_levels [$inst getName]]]
   }
   if {[dict size $groups] == 0} break
+  set buffers 0
   dict for {key members} $groups {
-    set source [dict get $sources $key]
-    set buffer [odb::dbInst_create $block [[$block getDataBase] findMaster $::clock_buffer_master] "clkearly_[incr early_serial]"]
-    set net [odb::dbNet_create $block "clkearly_net_$early_serial"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $net
-    set sum_x 0
-    set sum_y 0
-    foreach inst $members {
-      set pin [$inst findITerm CLK]
-      $pin disconnect
-      $pin connect $net
-      lassign [$inst getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
+    set source [[[[dict get $parents $key] getFirstOutput] getInst] findITerm A]
+    set members [lsort -integer -index 1 $members]
+    for {set start 0} {$start < [llength $members]} {incr start 24} {
+      set buffer [odb::dbInst_create $block [[$block getDataBase] findMaster $::clock_buffer_master] "clkearly_[incr early_serial]"]
+      set net [odb::dbNet_create $block "clkearly_net_$early_serial"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [$source getNet]
+      [$buffer findITerm Y] connect $net
+      set chunk [lrange $members $start [expr {$start + 23}]]
+      set sum_x 0
+      set sum_y 0
+      foreach member $chunk {
+        lassign $member inst x y
+        set pin [$inst findITerm CLK]
+        $pin disconnect
+        $pin connect $net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $buffer setLocation [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]
+      $buffer setPlacementStatus PLACED
+      incr buffers
     }
-    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-    $buffer setPlacementStatus PLACED
   }
-  puts "post_cts: round $round, [dict size $groups] early clock buffers"
+  puts "post_cts: round $round, $buffers early clock buffers"
   global_connect
   detailed_placement
 }
