@@ -590,15 +590,18 @@ SLVT, since with LVT the insertion from the pin was 490 ps (run route-2).
    a whole stage's output mux, and the paths from it through the next stages'
    adders were the worst of the design (run cts-8).
 8. After the first setup repair, every register whose worst launched path has
-   less than 10 ps of setup slack, and whose own input has 80 ps or more, takes
-   its clock from the input of its leaf buffer. This is done in up to three
-   rounds, with timing updated between them, and at most two levels for a
-   register. Repair then runs again for setup and hold. This useful skew
-   serves the sums of the three-slice multipliers, whose adders are the
-   deepest logic of the design and take every partial product of their
-   multiplier (run route-7). It leaves the insertion delay as it was, where
-   delaying the capturing sums instead had set it at 363.9 ps (run route-9).
-   The registers are the ones listed by ``post_cts:`` in the clock-tree log.
+   less than 10 ps of setup slack, and whose own input has 80 ps or more, is
+   clocked one level early: the early registers below one parent buffer move
+   to BUFx12 of their own (up to 24 registers each), fed from the parent's
+   input. This is done in up to three rounds, with timing updated between
+   them, and at most two levels for a register. The scan input that follows
+   an early register in its chain gets two BUFx2 per level against hold.
+   Repair then runs again for setup and hold. This useful skew serves the
+   sums of the three-slice multipliers, whose adders are the deepest logic of
+   the design and take every partial product of their multiplier (run
+   route-7). It leaves the insertion delay as it was, where delaying the
+   capturing sums instead had set it at 363.9 ps (run route-9). The registers
+   are the ones listed by ``post_cts:`` in the clock-tree log.
 
 After the final report, ``make signoff`` runs an ECO stage on the routed and
 filled database: every LVT or RVT cell on a setup path under 5 ps at SS
