@@ -282,6 +282,30 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - 0
      - route-9.rst
 
+   * - cts-10 (from route-7's placement, 2 threads)
+     - clock tree
+     - 114,892
+     - 15,313
+     - 137.70 x 206.55 (die 2:3)
+     - -32.1 (placement parasitics)
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - route-10.rst
+
+   * - route-10 (stopped after the ECO stage)
+     - ECO stage
+     - 114,892
+     - 15,313
+     - 137.70 x 206.55 (die 2:3)
+     - -29.2 (flow parasitics, after ECO)
+     - not read
+     - -22.2 (FF, placement parasitics)
+     - 0
+     - 0
+     - route-10.rst
+
    * - ci-1 (CI clone of f700af9)
      - synthesis, failed
      - 114,892
