@@ -569,7 +569,8 @@ SLVT, since with LVT the insertion from the pin was 490 ps (run route-2).
    part holds at most 16 registers within 25 um either way, and the gate is
    cloned once for each part, so that every leaf gate drives its registers
    without a buffer. Every leaf gate is then placed at the centre of its
-   registers and sized for them (ICGx1 to ICGx4 for up to 4, 8, 12 and 16).
+   registers and sized for a load of one per register and one per 4 um of the
+   registers' half-perimeter (ICGx1 to ICGx4 for up to 4, 8, 12 and more).
    Cutting by columns alone had left a clone 110 um from two of its registers,
    with 81.6 ps of clock slew at TT (run route-9).
 4. The tree builder buffers only the nets below the root gates and the free

@@ -306,6 +306,18 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - 0
      - route-10.rst
 
+   * - route-11 (from route-10's placement)
+     - sign-off
+     - 114,892
+     - 15,313
+     - 137.70 x 206.55 (die 2:3)
+     - +9.4
+     - 0
+     - +0.1 (FF)
+     - 0
+     - 0
+     - route-11.rst
+
    * - ci-1 (CI clone of f700af9)
      - synthesis, failed
      - 114,892
