@@ -118,7 +118,12 @@ Own scripts
    * - scan shift
      - pass: 8 chains, 14,727 flops
    * - idle power
-     - POWER_RESULT
+     - pass: 1.581 mW idle against 73.867 mW at full load (2.1%, TT)
+
+The bad-input runs of the five scripts followed in the same ``make signoff``,
+and each rejected its bad input as its target requires. The clone's ``make
+signoff`` ended ``make signoff: failed: signoff``, for the ``record`` check
+above, and listed no own script.
 
 The skew is now within 1 ps of its limit, since the early registers are the
 earliest clock pins of their domain (241.7 ps against a mean of 313.1 ps at

@@ -107,7 +107,7 @@ unless stated. Route-11 is on the outline sized again for 54% at synthesis
 | skew within each domain | at most 80 ps | 79.0 ps (scan_clk in shift; 77.1 ps clk_core) | run route-11, `make clock-report` |
 | skew at ratio paths | at most 80 ps | 20.8 ps | run route-11, `make clock-report` |
 | insertion from the `clk_core` pin | 350 ps, 420 ps through a divider | 329.6 ps clk_core (mean 313.1 ps), 324.4 ps clk_half and clk_qtr at SS (250.3 ps clk_core at TT) | run route-11, `make clock-report` |
-| idle power | at most 15% of full load | IDLE_POWER | run route-11, `make power` |
+| idle power | at most 15% of full load | 1.581 mW against 73.867 mW, 2.1% (TT) | run route-11, `make power` |
 | flops behind clock gates | at least 90% | 98.2% (13.5% behind leaf gates) | run route-11, `make design-shares` |
 | SLVT instances | at most 35% | 13.3% | run route-11, `make design-shares` |
 | utilization and outline | 54% at synthesis, 2:3 | 53.8% at synthesis, 64.0% routed (sign-off's figure); die 142.02 x 213.03 um and core 137.7 x 206.55 um, both 2:3 | run route-11, `make design-shares`, CI floorplan check |
