@@ -354,6 +354,18 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - not routed
      - ci-3.rst
 
+   * - ci-4 (CI clone of 3004830)
+     - placement
+     - 114,892
+     - 15,313
+     - 137.70 x 206.55 (die 2:3)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - ci-4.rst
+
 Testbench runs are recorded in bench-1, bench-2 and bench-3; the RTL freeze in
 rtl-freeze.
 
