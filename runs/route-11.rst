@@ -8,8 +8,11 @@ are the same). Against route-10 the useful-skew step gives the early
 registers below one parent buffer BUFx12 of their own (up to 24 registers
 each), fed from the parent's input, and puts two BUFx2 per level in front of
 the scan input that follows an early register. The sign-off run was then
-repeated from the main checkout with ``--record``. The machine ran nothing
-else during the flow.
+repeated from the main checkout with ``--record``. Route-10's sign-off run
+shared the machine for the first 14 minutes of the clock-tree stage, and short
+single-thread timing analyses of the clock-tree database ran during global
+routing. The whole ``make signoff`` took 125 minutes, 77 of them from the
+clock-tree stage to the GDS.
 
 .. image:: route-11.png
 
@@ -38,7 +41,7 @@ Flow
      - 4 min 20 s
      -
    * - ECO, final report again, GDS
-     - under 6 min
+     - 5 min 31 s
      - no cell to swap; worst setup at SS +9.4 ps with the flow's parasitics
 
 All but 3 of the 168 moves (161 registers, 7 of them twice) are multiplier

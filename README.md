@@ -12,13 +12,17 @@ shift mode with eight chains.
 
 ![routed layout, run route-11](runs/route-11.png)
 
-Run route-11 is signed off: `signoff run signoff/rsmp.toml` on its routed
-database ended `SIGNOFF PASS` (28 checks passed, none pending), with setup and
-hold met in both modes at every corner (+9.4 ps setup at SS, +0.1 ps hold at
-FF). The project's own targets are met as well, clk_core's insertion delay at
-329.6 ps against 350 and the skew within a domain at 79.0 ps against 80 among
-them. Route-11 ran `make signoff` from the clock-tree stage on, on the
-placement of a clean clone (see "Status").
+The design is not yet signed off, which takes `SIGNOFF PASS` from one `make
+signoff` of a clean checkout. The sign-off
+command passes on run route-11's routed database: `signoff run
+signoff/rsmp.toml --record` from the main checkout ended `SIGNOFF PASS` (28
+checks passed, none pending), with setup and hold met in both modes at every
+corner (+9.4 ps setup at SS, +0.1 ps hold at FF). The project's own targets are
+met as well, clk_core's insertion delay at 329.6 ps against 350 and the skew
+within a domain at 79.0 ps against 80 among them. Route-11 ran `make signoff`
+from the clock-tree stage on, on the placement of a clean clone, and that
+invocation ended `SIGNOFF FAIL` on `record` alone, before the figures were
+recorded again (see "Status").
 
 ## Documents
 
@@ -135,12 +139,15 @@ the RTL (frozen, one change since), the testbench with full coverage, the flow
 to a routed GDS with the plan's clock structure and power grid, `make signoff`
 in one invocation from a clean clone (runs route-4 and route-7), an ECO stage,
 the project's own measurement scripts, each shown to fail on a bad input, and
-a signed-off layout (route-11). Synthesis keeps the RTL's register names, so
+a routed layout on which the sign-off command passes (route-11). Synthesis keeps the RTL's register names, so
 that the RTL comparison passes (run synth-2).
 
-Route-11 is not one `make signoff` from a clean clone: it ran `make signoff`
-at commit 4ece7d1 from the clock-tree stage on, on the synthesis, floorplan
-and placement that a clean clone of commit 0c90b0f had built (route-10), whose
-inputs to those stages are the same. Its sign-off run was repeated from the
-main checkout with `--record`. Later commits change documents only. A whole
-`make signoff` of the current commit from a clean clone has not been run.
+Open: one `make signoff` of the current commit from a clean clone, which is
+what the design's sign-off needs. Route-11 ran `make signoff` at commit
+4ece7d1 from the clock-tree stage on, on the synthesis, floorplan and placement
+that a clean clone of commit 0c90b0f had built (route-10), whose inputs to
+those stages are the same. That invocation ended `SIGNOFF FAIL` on `record`
+only (1,022 excepted endpoints against route-9's recorded 1,024); the sign-off
+run repeated from the main checkout with `--record` (committed in 3004830)
+passed. Later commits change documents only. The skew within a domain (79.0
+ps against 80) and hold at FF (+0.1 ps) have almost no margin left.
