@@ -18,7 +18,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_H
 
 PHONY_OWN := design-shares design-shares-bad reset-sim reset-sim-bad clock-report clock-report-bad scan-shift scan-shift-bad power power-bad
 .PHONY: $(PHONY_OWN) restitch picture eco ci ci-function ci-layout model-check bench-36 signoff-function all synth floorplan place cts route timing block-points early check-floorplan check-floorplan-bad \
-  signoff model bench clean
+  signoff model bench clean handoff
 
 all: place
 
@@ -83,6 +83,23 @@ signoff:
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	echo "make signoff: failed:$${failed:- none}"; test -z "$$failed"
+
+# hand-off views of the routed block: GDS, abstract LEF, netlist, SPEF, the resolved SDC of each mode and a
+# timing model at each corner, each session on one thread
+HANDOFF := $(CURDIR)/build/handoff
+HANDOFF_STEPS := abstract sdc:func sdc:shift liberty:SS liberty:TT liberty:FF
+handoff:
+	rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/logs
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/rsmp.gds
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/rsmp.spef
+	for step in $(HANDOFF_STEPS); do \
+	  name=$${step%%:*}; value=$${step#*:}; \
+	  DESIGN=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef OUT=$(HANDOFF) STEP=$$name MODE=$$value CORNER=$$value \
+	    timeout 1200 openroad -exit -no_splash -threads 1 scripts/handoff.tcl > $(HANDOFF)/logs/$$name-$$value.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	failed=""; for job in $$jobs; do wait $$job || failed=yes; done; \
+	grep -h '^handoff: ' $(HANDOFF)/logs/*.log; test -z "$$failed" && test $$(cat $(HANDOFF)/logs/*.log | grep -c '^handoff: PASS') -eq 6
 
 # ECO on the routed and filled database: cells on the last setup misses at SS become SLVT, then the final report
 # is made again from the changed database

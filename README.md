@@ -32,6 +32,7 @@ recorded again (see "Status").
 | `doc/interface.rst` | ports, registers, resets, the distributor's and the equalizer's contracts |
 | `doc/design_review.rst` | failing cases found in the plan, their fixes and covering tests |
 | `doc/accuracy.rst` | error of the fixed-point design against a double-precision resampler |
+| `doc/integration.rst` | hand-off views, abstract, timing model and what a parent provides |
 | `runs/` | table of flow runs and a record of each run that decided something |
 
 ## Tools
@@ -79,6 +80,11 @@ figure; the list is empty since route-11.
 | `make design-shares` | flops behind clock gates, SLVT share, utilization and outline |
 | `make scan-shift` | a pattern shifted through all eight chains of the netlist |
 | `make reset-sim` | a four-state Icarus simulation from power-up, no control output unknown after reset |
+
+`make handoff` writes the hand-off views of the routed block to
+`build/handoff` in about two minutes: GDS, abstract LEF, netlist, SPEF, the
+resolved SDC of each mode and a timing model at SS, TT and FF
+(`doc/integration.rst`).
 
 Other targets: `make model` (vectors and accuracy), `make bench` (the twelve
 testbench runs), `make bench-36` (the same at `BLOCK_POINTS` 36), `make synth`,
