@@ -59,11 +59,11 @@ Abstract
 ~~~~~~~~
 
 Signal pins are on M4 at the west and east edges and on M5 at the north and
-south edges. ``VDD`` and ``VSS`` are seven M9 straps each, 1.6 um wide at a pitch of
-21.6 um, running the full core height. The block routes
-signals on M2 to M7 and its grid uses M1 to M9, so the abstract obstructs
-every layer from M1 to M9 over the whole die. A parent connects the supply straps from
-above M9 or at their ends and routes no signal across the block.
+south edges. ``VDD`` and ``VSS`` are seven M9 straps each, 1.6 um wide at a
+pitch of 21.6 um, running the full core height. The block routes signals on
+M2 to M7 and its grid uses M1 to M9, so the abstract obstructs every layer
+from M1 to M9 over the whole die. A parent joins its supply to the M9 straps
+and routes no signal across the block.
 
 SRAM macros
 -----------
