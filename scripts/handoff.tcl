@@ -48,7 +48,6 @@ foreach vt {L R SL} {
 read_liberty $lib_dir/fakeram_32x46.lib
 read_liberty $lib_dir/fakeram7_64x28.lib
 
-# design and parasitics
 read_db $design
 if {$step eq "abstract"} {
   # abstract and netlist, without the physical-only cells
@@ -66,24 +65,14 @@ if {$step eq "abstract"} {
   exit 0
 }
 
-proc load_parasitics {} {
-  set stream [open $::spef]
-  set divider /
-  while {[gets $stream line] >= 0} {
-    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
-  }
-  close $stream
-  sta::set_path_divider $divider
-  read_spef $::spef
-  sta::set_path_divider /
-}
-load_parasitics
+# parasitics and the constraints of the mode
+read_spef $spef
 
 # The SDC asks for clock arrivals while it is read, and a later set_load reaches the timer only when the
 # parasitics are loaded again.
 set clock_tree_built 1
 if {[catch { source $root/constraints/$mode.sdc } message]} { stop "$mode.sdc: $message" }
-load_parasitics
+read_spef $spef
 set_propagated_clock [all_clocks]
 
 if {$step eq "sdc"} {
