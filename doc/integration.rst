@@ -55,6 +55,10 @@ budgets stand in ``rsmp_func.sdc`` and in the interface description, and a
 parent that needs their timing analyses the block from ``rsmp.v`` and
 ``rsmp.spef``.
 
+The model's arcs have not been compared with an analysis of the netlist and
+its parasitics, so a parent should check a few ports against ``rsmp.v`` and
+``rsmp.spef`` before it relies on them.
+
 Abstract
 ~~~~~~~~
 
