@@ -18,7 +18,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_H
 
 PHONY_OWN := design-shares design-shares-bad reset-sim reset-sim-bad clock-report clock-report-bad scan-shift scan-shift-bad power power-bad
 .PHONY: $(PHONY_OWN) restitch picture eco ci ci-function ci-layout model-check bench-36 signoff-function all synth floorplan place cts route timing block-points early check-floorplan check-floorplan-bad \
-  signoff model bench clean handoff
+  signoff model bench clean handoff handoff-compare
 
 all: place
 
@@ -100,6 +100,18 @@ handoff:
 	done; \
 	failed=""; for job in $$jobs; do wait $$job || failed=yes; done; \
 	grep -h '^handoff: ' $(HANDOFF)/logs/*.log; test -z "$$failed" && test $$(cat $(HANDOFF)/logs/*.log | grep -c '^handoff: PASS') -eq 6
+
+# slack at the clk_core ports from the routed block and from its timing model, at each corner
+HANDOFF_COMPARE := flat:SS flat:TT flat:FF model:SS model:TT model:FF
+handoff-compare:
+	for step in $(HANDOFF_COMPARE); do \
+	  name=$${step%%:*}; corner=$${step#*:}; \
+	  DESIGN=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef OUT=$(HANDOFF) STEP=$$name CORNER=$$corner \
+	    timeout 1200 openroad -exit -no_splash -threads 1 scripts/handoff.tcl > $(HANDOFF)/logs/$$name-$$corner.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	failed=""; for job in $$jobs; do wait $$job || failed=yes; done; \
+	$(PYTHON) scripts/handoff_compare.py $(HANDOFF)/logs && test -z "$$failed"
 
 # ECO on the routed and filled database: cells on the last setup misses at SS become SLVT, then the final report
 # is made again from the changed database
