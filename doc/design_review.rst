@@ -77,8 +77,8 @@ so, and the item is listed in ``signoff/pending``.
        while ``eq_valid`` is 1); ``make reset-sim``, a four-state Icarus run of
        the gate-level netlist from power-up through six reset sequences, with
        no control output unknown on the placed netlist and on the routed
-       netlists of runs route-2, route-3, route-4, route-7, route-9 and
-       route-11.
+       netlists of runs route-2, route-3, route-4, route-7, route-9, route-11
+       and route-12.
    * - R8
      - A gated slot sequencer loses cycles in idle spans and moves later blocks
        off the clk_qtr edge; ``div_sync`` while running shortens a clk_qtr
@@ -94,13 +94,13 @@ so, and the item is listed in ``signoff/pending``.
      - serious
      - The flow's SDC leaves ``scan_mode`` and ``scan_en`` free; divided clocks
        come from root gates, so shift needs no bypass; lockup latches.
-     - Sign-off shift mode in run route-11: setup +4,655.7 ps at SS and hold
+     - Sign-off shift mode in runs route-11 and route-12: setup +4,655.7 ps at SS and hold
        +0.1 ps at FF (five scan links missed by up to 5.8 ps in route-2, one
        scan input by 2.3 ps in route-3, one scan input behind an early
        register by 22.2 ps with placement parasitics in route-10). ``make
        scan-shift``: all eight chains shift on the routed netlists of route-2,
        route-3, route-4, route-7 (with the cell models of commit ebdf7b8),
-       route-9 and route-11.
+       route-9, route-11 and route-12.
    * - R10
      - A ratio taken at slot start makes the first block of the new ratio
        wait for the drain, above 200 cycles.
@@ -131,7 +131,7 @@ so, and the item is listed in ``signoff/pending``.
      - serious
      - Pin at mid-height on the west edge; a strong root gate; leaf gates that
        drive their flops unbuffered; a per-stage budget.
-     - ``make clock-report`` on the routed database of run route-11: 329.6 ps
+     - ``make clock-report`` on the routed database of runs route-11 and route-12: 329.6 ps
        at SS (mean 313.1 ps) and 250.3 ps at TT, within the limit, with the
        useful skew now on the launching registers. Route-9, whose flow clocked
        the multiplier sums late for setup, gave 363.9 ps, route-7 351.3 ps
@@ -144,10 +144,10 @@ so, and the item is listed in ``signoff/pending``.
      - serious
      - Every domain passes through one root gate of the same cell; divided
        clocks are generated on the gate outputs.
-     - ``make clock-report`` on the routed database of run route-11: 20.8 ps
+     - ``make clock-report`` on the routed database of runs route-11 and route-12: 20.8 ps
        of skew at the ratio paths at SS, with the divided trees balanced to
        the clk_core registers after the tree (the stock tree had given about
-       500 ps, run cts-1). The sign-off run of route-11 meets setup and hold on
+       500 ps, run cts-1). The sign-off runs of route-11 and route-12 meet setup and hold on
        every clock at every corner.
    * - R15
      - At ratio 1 a bin-buffer macro gets a read and a write in one cycle.

@@ -55,9 +55,38 @@ budgets stand in ``rsmp_func.sdc`` and in the interface description, and a
 parent that needs their timing analyses the block from ``rsmp.v`` and
 ``rsmp.spef``.
 
-The model's arcs have not been compared with an analysis of the netlist and
-its parasitics, so a parent should check a few ports against ``rsmp.v`` and
-``rsmp.spef`` before it relies on them.
+The model's area is the cells' area (17,999 um2 in run handoff-1), not the
+outline's, so a parent takes the block's area from the abstract.
+
+``make handoff-compare`` times the ``clk_core`` ports from the netlist with its
+parasitics and from the model in a wrapper, with every port delay referred
+to the ``clk_core`` port and no derate, at each corner. Run handoff-1, on
+route-12's database, gave these differences (model minus netlist, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - setup, SS / TT / FF
+     - hold, SS / TT / FF
+   * - ``smp_data``
+     - +1.1 / +0.7 / +0.0
+     - -3.2 / -3.2 / -2.4
+   * - ``smp_valid``
+     - -30.1 / -18.2 / -10.5
+     - +22.8 / +14.6 / +10.5
+   * - ``div_sync``
+     - +1.6 / +0.4 / +0.1
+     - -2.1 / -0.8 / +0.2
+   * - ``smp_ready``
+     - -0.7 / -0.8 / -0.7
+     - +64.8 / +47.8 / +35.9
+
+The model carries no on-chip-variation derate, so the parent applies its own.
+Its output arc has one delay, the latest clock-to-output, so hold at
+``smp_ready`` is up to 65 ps optimistic at SS. Hold at ``smp_valid`` is up to
+23 ps optimistic. A parent closes hold at these two ports on the netlist and
+its parasitics.
 
 Abstract
 ~~~~~~~~

@@ -318,6 +318,18 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - 0
      - route-11.rst
 
+   * - route-12 (clean clone of 7196638, signed off)
+     - sign-off
+     - 114,892
+     - 15,313
+     - 137.70 x 206.55 (die 2:3)
+     - +9.4
+     - 0
+     - +0.1 (FF)
+     - 0
+     - 0
+     - route-12.rst
+
    * - ci-1 (CI clone of f700af9)
      - synthesis, failed
      - 114,892
@@ -367,7 +379,7 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - ci-4.rst
 
 Testbench runs are recorded in bench-1, bench-2 and bench-3; the RTL freeze in
-rtl-freeze.
+rtl-freeze; the hand-off views of route-12 in handoff-1.
 
 clk_half, clk_qtr and scan_clk have positive slack in every placed run (at
 least +189, +410 and +4,870 ps).

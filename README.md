@@ -10,19 +10,14 @@ cycle. The block is implemented in ASAP7 at 1.0 GHz on clk_core, with clk_half
 (AXI4-Lite) and clk_qtr divided on the block, eight SRAM macros and a scan
 shift mode with eight chains.
 
-![routed layout, run route-11](runs/route-11.png)
+![routed layout, run route-12](runs/route-12.png)
 
-The design is not yet signed off, which takes `SIGNOFF PASS` from one `make
-signoff` of a clean checkout. The sign-off
-command passes on run route-11's routed database: `signoff run
-signoff/rsmp.toml --record` from the main checkout ended `SIGNOFF PASS` (28
-checks passed, none pending), with setup and hold met in both modes at every
-corner (+9.4 ps setup at SS, +0.1 ps hold at FF). The project's own targets are
-met as well, clk_core's insertion delay at 329.6 ps against 350 and the skew
-within a domain at 79.0 ps against 80 among them. Route-11 ran `make signoff`
-from the clock-tree stage on, on the placement of a clean clone, and that
-invocation ended `SIGNOFF FAIL` on `record` alone, before the figures were
-recorded again (see "Status").
+The design is signed off. One `make signoff` of a clean checkout (run
+route-12, commit 7196638) built the flow to GDS, ended `SIGNOFF PASS` (28
+checks passed, none pending) and passed every one of the project's own
+scripts, in 156 minutes at 12 threads. Setup and hold are met in both modes at
+every corner (+9.4 ps setup at SS, +0.1 ps hold at FF), clk_core's insertion
+delay is 329.6 ps against 350 and the skew within a domain 79.0 ps against 80.
 
 ## Documents
 
@@ -60,18 +55,17 @@ threads. From a clean clone with an empty HOME it passed in 20 minutes 37
 seconds on commit 3004830 (run ci-4), while the machine also ran route-11's
 own scripts, against 34 minutes on commit 228cc16 with everything in series
 (run place-7). That is just over the 20 minutes aimed at. Later commits
-change documents only.
+change documents and add the hand-off targets, which CI does not run.
 
 `make signoff` builds the whole flow from the committed files to GDS, with an
 ECO stage after the final report (`make eco`: cells on the last setup misses
 at SS become their SLVT twins, and the report is made again), runs `signoff run
 signoff/rsmp.toml` (every check, both modes) and then the project's own
 measurements, each also on a bad input that it must reject. At 12 threads it
-took 163 minutes from a clean clone (run route-7, before the ECO stage
-existed, on a shared machine), with a peak of 18.5 GB in detailed routing.
-From the clock-tree stage to GDS it took 77 minutes in route-11 (clock tree 45
-minutes, detailed routing 17). Every miss stands in `signoff/pending` with its
-figure; the list is empty since route-11.
+took 156 minutes from a clean clone (run route-12): synthesis and placement
+27, clock tree 48, routing to GDS 33, the sign-off run 16.5 and the own
+scripts 31.5, with a peak of 18.4 GB in detailed routing. Every miss stands in
+`signoff/pending` with its figure; the list is empty since route-11.
 
 | target | what it measures |
 | --- | --- |
@@ -84,7 +78,9 @@ figure; the list is empty since route-11.
 `make handoff` writes the hand-off views of the routed block to
 `build/handoff` in about two minutes: GDS, abstract LEF, netlist, SPEF, the
 resolved SDC of each mode and a timing model at SS, TT and FF
-(`doc/integration.rst`).
+(`doc/integration.rst`). `make handoff-compare` then times the `clk_core`
+ports from the netlist and from the timing model at each corner (run
+handoff-1).
 
 Other targets: `make model` (vectors and accuracy), `make bench` (the twelve
 testbench runs), `make bench-36` (the same at `BLOCK_POINTS` 36), `make synth`,
@@ -105,34 +101,34 @@ commit a1e7377: die 142.02 x 213.03 um, core 137.7 x 206.55 um, both 2:3,
 
 ## Targets and results
 
-Figures of run route-11 come from its sign-off run at the slow corner (SS)
-unless stated. Route-11 is on the outline sized again for 54% at synthesis
-(see "RTL freeze").
+Figures of run route-12 come from its sign-off run at the slow corner (SS)
+unless stated. Route-12 is on the outline sized again for 54% at synthesis
+(see "RTL freeze"), and its routed database is the same as route-11's.
 
 | target | limit | result | from |
 | --- | --- | --- | --- |
-| setup, SS / TT / FF | met | +9.4 ps / +211.6 ps / +281.7 ps, worst on clk_core | run route-11 |
-| hold, every corner and mode | met | +0.1 ps at FF (func and shift), an SRAM write-data pin | run route-11 |
-| scan shift setup | met | +4,655.7 ps | run route-11 |
-| skew within each domain | at most 80 ps | 79.0 ps (scan_clk in shift; 77.1 ps clk_core) | run route-11, `make clock-report` |
-| skew at ratio paths | at most 80 ps | 20.8 ps | run route-11, `make clock-report` |
-| insertion from the `clk_core` pin | 350 ps, 420 ps through a divider | 329.6 ps clk_core (mean 313.1 ps), 324.4 ps clk_half and clk_qtr at SS (250.3 ps clk_core at TT) | run route-11, `make clock-report` |
-| idle power | at most 15% of full load | 1.581 mW against 73.867 mW, 2.1% (TT) | run route-11, `make power` |
-| flops behind clock gates | at least 90% | 98.2% (13.5% behind leaf gates) | run route-11, `make design-shares` |
-| SLVT instances | at most 35% | 13.3% | run route-11, `make design-shares` |
-| utilization and outline | 54% at synthesis, 2:3 | 53.8% at synthesis, 64.0% routed (sign-off's figure); die 142.02 x 213.03 um and core 137.7 x 206.55 um, both 2:3 | run route-11, `make design-shares`, CI floorplan check |
-| scan shift, eight chains | every chain returns its pattern | 14,727 flops, 8 chains, pass | run route-11, `make scan-shift` |
-| four-state reset simulation | no control output unknown | 0 unknown in six sequences, pass | run route-11, `make reset-sim` |
-| static IR drop | at most 3% | 2.39% (16.7 mV) | run route-11 |
-| DRC, LVS | clean | 0 deck violations, every pin traced | run route-11 |
-| slew and clock slew | 0.32 ns, 60 ps | met; clock slew 41.5 ps at TT | run route-11 |
-| latency, clk_core cycles | at most 200 | 181 at ratio 4/3, 193 with a carry of +3 | runs bench-3, route-11 |
-| input and output rate at 4/3, scaled by 48/36 | at least 1.5 and 2.0 | 1.5 and 2.0 | run route-11 (sign-off goals) |
-| testbench | every run passes on RTL and on the final netlist | 12 of 12 (bench and gatesim pass) | run route-11 |
-| coverage | 90% of lines and branches | 100% and 100% | run route-11 |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | run route-11 |
-| RTL comparison of the final netlist | proved | pass, 3 of 47,618 points on random cycles | run route-11 |
-| cells at synthesis | about 50,000 planned, 150,000 allowed | 114,892 (133,386 routed) | run route-11 |
+| setup, SS / TT / FF | met | +9.4 ps / +211.6 ps / +281.7 ps, worst on clk_core | run route-12 |
+| hold, every corner and mode | met | +0.1 ps at FF (func and shift), an SRAM write-data pin | run route-12 |
+| scan shift setup | met | +4,655.7 ps | run route-12 |
+| skew within each domain | at most 80 ps | 79.0 ps (scan_clk in shift; 77.1 ps clk_core) | run route-12, `make clock-report` |
+| skew at ratio paths | at most 80 ps | 20.8 ps | run route-12, `make clock-report` |
+| insertion from the `clk_core` pin | 350 ps, 420 ps through a divider | 329.6 ps clk_core (mean 313.1 ps), 324.4 ps clk_half and clk_qtr at SS (250.3 ps clk_core at TT) | run route-12, `make clock-report` |
+| idle power | at most 15% of full load | 1.581 mW against 73.867 mW, 2.1% (TT) | run route-12, `make power` |
+| flops behind clock gates | at least 90% | 98.2% (13.5% behind leaf gates) | run route-12, `make design-shares` |
+| SLVT instances | at most 35% | 13.3% | run route-12, `make design-shares` |
+| utilization and outline | 54% at synthesis, 2:3 | 53.8% at synthesis, 64.0% routed (sign-off's figure); die 142.02 x 213.03 um and core 137.7 x 206.55 um, both 2:3 | run route-12, `make design-shares`, CI floorplan check |
+| scan shift, eight chains | every chain returns its pattern | 14,727 flops, 8 chains, pass | run route-12, `make scan-shift` |
+| four-state reset simulation | no control output unknown | 0 unknown in six sequences, pass | run route-12, `make reset-sim` |
+| static IR drop | at most 3% | 2.39% (16.7 mV) | run route-12 |
+| DRC, LVS | clean | 0 deck violations, every pin traced | run route-12 |
+| slew and clock slew | 0.32 ns, 60 ps | met; clock slew 41.5 ps at TT | run route-12 |
+| latency, clk_core cycles | at most 200 | 181 at ratio 4/3, 193 with a carry of +3 | runs bench-3, route-12 |
+| input and output rate at 4/3, scaled by 48/36 | at least 1.5 and 2.0 | 1.5 and 2.0 | run route-12 (sign-off goals) |
+| testbench | every run passes on RTL and on the final netlist | 12 of 12 (bench and gatesim pass) | run route-12 |
+| coverage | 90% of lines and branches | 100% and 100% | run route-12 |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | run route-12 |
+| RTL comparison of the final netlist | proved | pass, 3 of 47,618 points on random cycles | run route-12 |
+| cells at synthesis | about 50,000 planned, 150,000 allowed | 114,892 (133,386 routed) | run route-12 |
 
 The skew within a domain and the hold at FF are within 1 ps of their limits:
 the registers that the clock-tree stage clocks early for setup are the
@@ -140,20 +136,25 @@ earliest clock pins of clk_core (241.7 ps against a mean of 313.1 ps at SS).
 
 ## Status
 
-Done: the specification and interface, the review table, the bit-exact model,
-the RTL (frozen, one change since), the testbench with full coverage, the flow
-to a routed GDS with the plan's clock structure and power grid, `make signoff`
-in one invocation from a clean clone (runs route-4 and route-7), an ECO stage,
-the project's own measurement scripts, each shown to fail on a bad input, and
-a routed layout on which the sign-off command passes (route-11). Synthesis keeps the RTL's register names, so
-that the RTL comparison passes (run synth-2).
+Done: the specification, interface and integration notes, the review table,
+the bit-exact model, the RTL (frozen, one change since), the testbench with
+full coverage, the flow to a routed GDS with the plan's clock structure and
+power grid, an ECO stage, the project's own measurement scripts, each shown to
+fail on a bad input, the hand-off views, and a `make signoff` of a clean
+checkout that ended `SIGNOFF PASS` with every own script passing (route-12).
+Synthesis keeps the RTL's register names, so that the RTL comparison passes
+(run synth-2). Commits after 7196638 add the hand-off views and documents and
+change neither the flow nor any check.
 
-Open: one `make signoff` of the current commit from a clean clone, which is
-what the design's sign-off needs. Route-11 ran `make signoff` at commit
-4ece7d1 from the clock-tree stage on, on the synthesis, floorplan and placement
-that a clean clone of commit 0c90b0f had built (route-10), whose inputs to
-those stages are the same. That invocation ended `SIGNOFF FAIL` on `record`
-only (1,022 excepted endpoints against route-9's recorded 1,024); the sign-off
-run repeated from the main checkout with `--record` (committed in 3004830)
-passed. Later commits change documents only. The skew within a domain (79.0
-ps against 80) and hold at FF (+0.1 ps) have almost no margin left.
+Open weaknesses:
+
+- The skew within a domain (79.0 ps against 80) and hold at FF (+0.1 ps) have
+  almost no margin, since the registers that the clock-tree stage clocks
+  early for setup are the earliest clock pins of their domain.
+- Mutant survivors 25, 96 and 97 have no killing test (runs bench-1 and
+  bench-2); they are not proved equivalent.
+- The timing models have no arcs at the clk_half and clk_qtr ports, and their
+  hold at `smp_ready` and `smp_valid` is optimistic by up to 65 and 23 ps at
+  SS (run handoff-1, `doc/integration.rst`).
+- The SRAMs are the kit's abstract macros with typical-only timing, so paths
+  and power through them are estimates, and the GDS holds no SRAM layout.
