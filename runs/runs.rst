@@ -378,6 +378,18 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - not routed
      - ci-4.rst
 
+   * - ci-5 (CI clone of 6f3c6f7)
+     - placement
+     - 114,892
+     - 15,313
+     - 137.70 x 206.55 (die 2:3)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - ci-5.rst
+
 Testbench runs are recorded in bench-1, bench-2 and bench-3; the RTL freeze in
 rtl-freeze; the hand-off views of route-12 in handoff-1.
 

@@ -51,11 +51,9 @@ the floorplan and scan check (which is also shown to reject a bad floorplan).
 The function checks run beside synthesis and placement, and CI places
 without the setup repair (`RSMP_PLACE_REPAIR=0`), since it judges constraints,
 the floorplan and legality rather than timing. `.ci/run` calls it with 12
-threads. From a clean clone with an empty HOME it passed in 20 minutes 37
-seconds on commit 3004830 (run ci-4), while the machine also ran route-11's
-own scripts, against 34 minutes on commit 228cc16 with everything in series
-(run place-7). That is just over the 20 minutes aimed at. Later commits
-change documents and add the hand-off targets, which CI does not run.
+threads. From a clean clone with an empty HOME it passed in 18 minutes 51
+seconds on commit 6f3c6f7 (run ci-5), within the 20 minutes aimed at, against
+34 minutes on commit 228cc16 with everything in series (run place-7).
 
 `make signoff` builds the whole flow from the committed files to GDS, with an
 ECO stage after the final report (`make eco`: cells on the last setup misses
