@@ -150,7 +150,7 @@ if {$step eq "flat"} {
   unset_timing_derate
   compare
 } elseif {$step eq "sdc"} {
-  # clock arrivals resolved, so that the constraints stand without the sign-off helpers
+  # clock arrivals resolved, so that the constraints stand without the sign-off command's SDC procedures
   write_sdc -no_timestamp $out/rsmp_$mode.sdc
   written $out/rsmp_$mode.sdc
 } else {
