@@ -10,8 +10,8 @@ Views
 -----
 
 ``make handoff`` writes the views to ``build/handoff`` from the database that
-``make signoff`` routed. It takes about two minutes, since every view is
-written in an OpenROAD session of its own on one thread.
+``make signoff`` routed. Each view is written in an OpenROAD session of its
+own on one thread, and the sessions run side by side in about two minutes.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +21,7 @@ written in an OpenROAD session of its own on one thread.
      - made by
    * - ``rsmp.gds``
      - layout
-     - the flow's GDS stage, fill included
+     - the flow's GDS stage, filler cells included
    * - ``rsmp.lef``
      - abstract: outline, signal pins, supply pins, obstructions
      - ``write_abstract_lef -bloat_occupied_layers``
@@ -49,8 +49,8 @@ The timing model holds the arcs that are referred to ``clk_core``: the sample
 input and ``smp_ready``, ``div_sync``, ``rst_n``, the scan ports, and the
 clock tree's insertion from ``clk_core``. The ports that are timed on clk_half
 (AXI4-Lite, ``s_axi_aresetn``) and on clk_qtr (``eq_*``, ``tph_*``) have no arc
-in it, because ``write_timing_model`` writes arcs only to clocks that are
-defined on a port, and clk_half and clk_qtr are generated on the block. Their
+in it, since ``write_timing_model`` wrote none to clk_half and clk_qtr, which
+are generated on the block. Their
 budgets stand in ``rsmp_func.sdc`` and in the interface description, and a
 parent that needs their timing analyses the block from ``rsmp.v`` and
 ``rsmp.spef``.

@@ -42,8 +42,8 @@ The timing models have arcs only at the ports timed on clk_core::
    smp_ready, scan_out              rising_edge
 
 The AXI4-Lite ports and ``eq_*`` and ``tph_*`` have none, since
-``write_timing_model`` writes arcs only to clocks defined on ports, and
-clk_half and clk_qtr are generated on the block. The model's area is the
+``write_timing_model`` wrote no arc to clk_half and clk_qtr, which are
+generated on the block. The model's area is the
 cells' (17,999 um2), not the outline's (30,254.5 um2).
 
 Comparison
