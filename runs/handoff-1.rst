@@ -1,8 +1,8 @@
 handoff-1: hand-off views of route-12
 =====================================
 
-``make handoff`` and ``make handoff-compare`` ran on route-12's routed
-database, six OpenROAD sessions of one thread each in both. The views took
+``make handoff`` and ``make handoff-compare`` ran at commit 234090d on
+route-12's routed database, six OpenROAD sessions of one thread each in both. The views took
 2 min 3 s, the comparison 1 min 38 s.
 
 .. list-table::

@@ -130,7 +130,8 @@ unless stated. Route-12 is on the outline sized again for 54% at synthesis
 
 The skew within a domain and the hold at FF are within 1 ps of their limits:
 the registers that the clock-tree stage clocks early for setup are the
-earliest clock pins of clk_core (241.7 ps against a mean of 313.1 ps at SS).
+earliest clock pins of clk_core (241.7 ps against a mean of 313.1 ps at SS,
+run route-12).
 
 ## Status
 
@@ -146,7 +147,8 @@ change neither the flow nor any check.
 
 Open weaknesses:
 
-- The skew within a domain (79.0 ps against 80) and hold at FF (+0.1 ps) have
+- The skew within a domain (79.0 ps against 80) and hold at FF (+0.1 ps, both
+  run route-12) have
   almost no margin, since the registers that the clock-tree stage clocks
   early for setup are the earliest clock pins of their domain.
 - Mutant survivors 25, 96 and 97 have no killing test (runs bench-1 and
