@@ -147,10 +147,10 @@ change neither the flow nor any check.
 
 Open weaknesses:
 
-- The skew within a domain (79.0 ps against 80) and hold at FF (+0.1 ps, both
-  run route-12) have
-  almost no margin, since the registers that the clock-tree stage clocks
-  early for setup are the earliest clock pins of their domain.
+- The skew within a domain (79.0 ps against 80) and hold at FF (+0.1 ps),
+  both from run route-12, have almost no margin, since the registers that the
+  clock-tree stage clocks early for setup are the earliest clock pins of
+  their domain.
 - Mutant survivors 25, 96 and 97 have no killing test (runs bench-1 and
   bench-2); they are not proved equivalent.
 - The timing models have no arcs at the clk_half and clk_qtr ports, and their
