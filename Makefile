@@ -325,9 +325,16 @@ ci:
 ci-function:
 	$(MAKE) signoff-function NUM_CORES=8
 
-# -j1 keeps the flow's stages in order under the parallel make above
+# -j1 keeps the flow's stages in order under the parallel make above.
+# CI judges the floorplan, pins, macros, scan chains, legality and constraint
+# coverage, none of which depends on timing repair, so its placement leaves out
+# the floorplan's setup repair (ABC buffers removed instead), timing- and
+# routability-driven global placement and setup repair after placement.
+# Synthesis is the sign-off flow's, since CI judges its area.
+CI_PLACE := RSMP_PLACE_REPAIR=0 REMOVE_ABC_BUFFERS=1 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 ci-layout:
-	$(MAKE) -j1 synth place NUM_CORES=12 RSMP_PLACE_REPAIR=0
+	$(MAKE) -j1 synth NUM_CORES=12
+	$(MAKE) -j1 place NUM_CORES=12 $(CI_PLACE)
 	$(MAKE) -j1 early NUM_CORES=12
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
