@@ -373,6 +373,17 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - not read
      - not routed
      - ci-6.rst
+   * - ci-7 (CI clone of f1eaf32, placement without timing repair)
+     - placement
+     - 114,892
+     - 15,313
+     - 137.70 x 206.55 (die 2:3)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - ci-7.rst
 
    * - ci-1 (CI clone of f700af9)
      - synthesis, failed

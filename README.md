@@ -100,8 +100,6 @@ Open, with their reasons:
   and 1, AXI4-Lite traffic and glitch power are not in it.
 - The hand-off views are built by `make handoff` and not committed, so no
   `[[rebuilt]]` check compares them with a committed copy.
-- CI took 22 minutes 37 seconds at release 1.0 (run ci-6), over the 20
-  minutes aimed at.
 
 ## Documents
 
@@ -133,13 +131,15 @@ This runs the model's unit tests and checks the committed vectors against the
 model, `signoff run signoff/rsmp.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement, `signoff run --early` on the placed database, and
 the floorplan and scan check (which is also shown to reject a bad floorplan).
-The function checks run beside synthesis and placement, and CI places
-without the setup repair (`RSMP_PLACE_REPAIR=0`), since it judges constraints,
-the floorplan and legality rather than timing. `.ci/run` calls it with 12
-threads. From a clean clone with an empty HOME it passed in 22 minutes 37
-seconds at release 1.0 (run ci-6), over the 20 minutes aimed at, with every
-stage 10 to 15% slower than in run ci-5 (18 minutes 51 seconds on commit
-6f3c6f7); with everything in series it had taken 34 minutes (run place-7).
+The function checks run beside synthesis and placement. CI synthesizes as
+the sign-off flow does, since it judges the area at synthesis, but places
+without timing repair (the floorplan removes the synthesis buffers instead of
+repairing setup, `RSMP_PLACE_REPAIR=0`) and without timing- or
+routability-driven global placement, since it judges constraints, the
+floorplan, the scan chains and legality rather than timing. `.ci/run` calls
+it with 12 threads. From a clean clone with an empty HOME it passed in
+13 minutes 6 seconds (run ci-7), against 22 minutes 37 seconds with the timing
+repair at placement (run ci-6).
 
 `make signoff` builds the whole flow from the committed files to GDS, with an
 ECO stage after the final report (`make eco`: cells on the last setup misses
