@@ -219,7 +219,7 @@ to C5 are closure findings on the block, H1 to H3 on its hand-off views.
      - The specification states the outline as a limit (die area at most
        30,260 um2, derived in its floorplan section).
      - Goal ``die_area_um2`` of the sign-off run; ``signoff run --only lock``
-       passes with it in the locked limits; run route-13.
+       passes with it in the locked limits; runs route-13 and route-14.
    * - C2
      - Hold at FF is +0.1 ps at an SRAM write-data pin (route-12), and a
        parent's flat timing reads hold inside a block 4 to 6 ps worse, so the
@@ -229,7 +229,7 @@ to C5 are closure findings on the block, H1 to H3 on its hand-off views.
        view and buffers every endpoint under 8 ps on the routed database;
        the sign-off run has a goal of 5 ps at every corner and mode.
      - Run hold-1 (27 endpoints, FF hold 0.13 to 8.02 ps, setup and skew
-       unchanged); goal ``hold_slack_ns`` in run route-13.
+       unchanged); goal ``hold_slack_ns`` in runs route-13 and route-14.
    * - C3
      - Mutants 25, 96 and 97 survive the bench and are not proved
        unobservable.

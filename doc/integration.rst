@@ -11,7 +11,7 @@ Views
 
 ``make handoff`` writes the views to ``build/handoff``, or to the folder given
 as ``HANDOFF``, from the database that ``make signoff`` routed. Release 1.0's
-views come from run route-13, whose ``make signoff`` runs ``make handoff``
+views come from run route-14, whose ``make signoff`` runs ``make handoff``
 after ``make power``, whose activity it copies. Each view is
 written in an OpenROAD session of its own on one thread. The abstract, the
 netlist and the two resolved constraint files are written side by side first,
@@ -228,7 +228,7 @@ positive where the view is optimistic):
      - -318.9 / -243.8 / -202.8
      -
 
-The release run (route-13, after the hold ECO) repeated the comparison with
+The release run (route-14, after the hold ECO, as route-13 before it) repeated the comparison with
 the same largest differences. The largest difference at a port timed with its
 clock latency is +10.4 ps, at hold of ``smp_valid`` at SS. That port has the longest net of the block (11.1
 fF), which the view gives the parent's driver as a lumped load. Every other
@@ -533,7 +533,7 @@ Power and activity
 ------------------
 
 The block's power is given for two windows of one gate-level simulation of the
-routed netlist (run route-13, the release; the method is recorded in run
+routed netlist (run route-14, the release, equal to route-13; the method is recorded in run
 power-2, on route-12's database, whose figures differ by 0.011 mW at full
 load). ``make power`` simulates
 the final netlist with zero delay in Verilator, in a harness that plays the

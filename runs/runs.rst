@@ -351,7 +351,7 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - not read
      - not routed
      - synth-3.rst
-   * - route-13 (clean clone of 8324e8b, release 1.0)
+   * - route-13 (clean clone of 8324e8b, release 1.0's build inputs)
      - sign-off, release bars
      - 114,892
      - 15,313
@@ -362,6 +362,17 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - 0
      - 0
      - route-13.rst
+   * - route-14 (clean clone of f1eaf32, release 1.0)
+     - sign-off, release bars
+     - 114,892
+     - 15,313
+     - 137.70 x 206.55 (die 2:3)
+     - +9.4
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - route-14.rst
    * - ci-6 (CI clone of 1d9be7b, release 1.0)
      - placement
      - 114,892

@@ -10,21 +10,23 @@ cycle. The block is implemented in ASAP7 at 1.0 GHz on clk_core, with clk_half
 (AXI4-Lite) and clk_qtr divided on the block, eight SRAM macros and a scan
 shift mode with eight chains.
 
-![routed layout, run route-13](runs/route-13.png)
+![routed layout, run route-14](runs/route-14.png)
 
 ## Release 1.0
 
-Release 1.0 is commit 8324e8b. One `make signoff` of a clean clone of
-it (run route-13) built the flow to GDS with the hold ECO, ended
-`SIGNOFF PASS` on the release bars (`signoff run signoff/rsmp.toml --release`,
-nothing pending), passed every one of the project's own scripts and each of
-their bad inputs, and wrote the hand-off views and their comparison with the
-netlist, in 196 minutes at 12 threads. The hand-off views, their
-loading and what a parent closes are in `doc/integration.rst`.
+Release 1.0 is commit f1eaf32. One `make signoff` of a clean clone of it (run
+route-14) built the flow to GDS with the hold ECO, ended `SIGNOFF PASS` on the
+release bars (`signoff run signoff/rsmp.toml --release`, nothing pending),
+passed every one of the project's own scripts and each of their bad inputs,
+and wrote the hand-off views and their comparison with the netlist, in 206
+minutes at 12 threads. Its databases, GDS geometry, sign-off figures and views
+equal those of run route-13 on commit 8324e8b, since the commits between
+change only the CI target and documents. The hand-off views, their loading and
+what a parent closes are in `doc/integration.rst`.
 
 ## Targets and results
 
-Figures come from run route-13 (sign-off run at the slow corner, SS, unless
+Figures come from run route-14 (sign-off run at the slow corner, SS, unless
 stated) and its own scripts.
 
 | target | limit | result | from |
@@ -62,7 +64,7 @@ Closed in release 1.0:
 - Hold keeps at least 5 ps at every endpoint, corner and mode, for the
   parent's flat timing: the ECO on the routed database buffered 27 endpoints,
   taking the worst hold at FF from +0.1 ps to +8.0 ps with setup at SS and the
-  clock tree unchanged (runs hold-1 and route-13).
+  clock tree unchanged (runs hold-1 and route-14).
 - Mutant survivors 25, 96 and 97 are proved indistinguishable from the design
   at every port under the interface's legal inputs (`make mutant-proofs`, run
   mutants-1).
@@ -71,12 +73,15 @@ Closed in release 1.0:
   compared port by port with the netlist (run handoff-2), the pin order for
   the distributor and the equalizer with a per-pin list, and the power
   figures with their activity (run power-2), all written by `make handoff`.
+- CI passes from a clean clone in 13 minutes 6 seconds (run ci-7), within
+  the 20 minutes aimed at, since its placement now leaves out the timing
+  repair that none of its checks judges.
 
 Open, with their reasons:
 
 - The skew within a domain is 79.0 ps against 80, since the registers that
   the clock-tree stage clocks early for setup are the earliest clock pins of
-  their domain (241.7 ps against a mean of 313.1 ps at SS, run route-13).
+  their domain (241.7 ps against a mean of 313.1 ps at SS, run route-14).
 - The RTL comparison rests on random cycles at three compare points,
   `u_ramp.product_carry[31:33]`. These flops always load 0, which only ABC
   finds after mapping, so the netlist keeps them with a tied input. A
@@ -93,6 +98,9 @@ Open, with their reasons:
   only (`doc/integration.rst`).
 - The mutant proofs rest on the interface's `div_sync` timing and cover
   functional mode at N = 48 only.
+- CI places without the floorplan's setup repair and without timing- or
+  routability-driven global placement, so a change that breaks only those
+  steps, or timing itself, shows first in `make signoff`, not in CI.
 - At N = 36 the bench holds the `returns` scenario's block 47 back by one
   slot, since its return sum cannot reach it over the four clk_qtr edges of
   its listed slot (run bench-4).
@@ -148,7 +156,7 @@ corner and mode gets buffers on the routed database, run hold-1), runs
 `signoff run signoff/rsmp.toml --release` (every check, both modes, nothing
 may be pending), the project's own measurements, each also on a bad input
 that it must reject, and `make handoff` and `make handoff-compare`. At 12
-threads it took 196 minutes from a clean clone (run route-13),
+threads it took 206 minutes from a clean clone (run route-14),
 with a peak of about 20 GB in detailed routing. A miss would stand in
 `signoff/pending` with its figure; the list is empty.
 
