@@ -55,3 +55,7 @@ passed on every item, with 58.3% of the core filled after placement (ci-6:
 59.5%) and 53.8% at synthesis as before. The function checks
 (``--only lock,design,bench,coverage,mutants``) ran beside it as in ci-6 and
 ended within the layout part's time (mutants 392 s).
+
+The same command in a clean clone of commit 6579a8b, which adds route-14's
+record and changes documents only, passed again in 13 min 41 s with no
+other run on the machine.
