@@ -87,6 +87,9 @@ Minutes from the start, read from the files' times:
      - 206
      - 13
 
+Peak memory was 18.4 GB in detailed routing (``5_2_route.log``) and
+19.5 GB in the ECO's incremental routing (``eco/repair.log``).
+
 Route-13 took 196 minutes while sharing the machine with a CI run and the
 mutant proofs. Here the setup repairs ran longer (after placement 754 s
 against 632 s, after the clock tree 2,246 s against 2,034 s) and detailed

@@ -95,7 +95,7 @@ Open, with their reasons:
 - The timing views are up to 10.4 ps optimistic at hold of `smp_valid` and
   5.2 ps elsewhere, cannot carry the latency-free budgets of `rst_n`,
   `s_axi_aresetn`, `scan_in` and `scan_out`, and exist for functional mode
-  only (`doc/integration.rst`).
+  only (`doc/integration.rst`; runs handoff-2 and route-14).
 - The mutant proofs rest on the interface's `div_sync` timing and cover
   functional mode at N = 48 only.
 - CI places without the floorplan's setup repair and without timing- or
@@ -157,7 +157,8 @@ corner and mode gets buffers on the routed database, run hold-1), runs
 may be pending), the project's own measurements, each also on a bad input
 that it must reject, and `make handoff` and `make handoff-compare`. At 12
 threads it took 206 minutes from a clean clone (run route-14),
-with a peak of about 20 GB in detailed routing. A miss would stand in
+with a peak of 18.4 GB in detailed routing and 19.5 GB in the ECO's
+incremental routing. A miss would stand in
 `signoff/pending` with its figure; the list is empty.
 
 | target | what it measures |
@@ -169,7 +170,8 @@ with a peak of about 20 GB in detailed routing. A miss would stand in
 | `make reset-sim` | a four-state Icarus simulation from power-up, no control output unknown after reset |
 
 `make handoff` writes the hand-off views of the routed block to
-`build/handoff` (or `HANDOFF=...`) in about seven and a half minutes: GDS,
+`build/handoff` (or `HANDOFF=...`) in 7 min 17 s (run
+handoff-2): GDS,
 abstract LEF, netlist, SPEF, the resolved SDC of each mode, the SDC the timing
 views are written from, a late and an early timing view at SS, TT and FF, the
 per-pin list and the activity of the two power windows (`doc/integration.rst`).
