@@ -17,7 +17,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_H
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' RSMP_PLACE_REPAIR=$(RSMP_PLACE_REPAIR)
 
 PHONY_OWN := design-shares design-shares-bad reset-sim reset-sim-bad clock-report clock-report-bad scan-shift scan-shift-bad power power-bad
-.PHONY: $(PHONY_OWN) mutant-proofs mutant-proofs-bad restitch picture eco ci ci-function ci-layout model-check bench-36 signoff-function all synth floorplan place cts route timing block-points early check-floorplan check-floorplan-bad \
+.PHONY: $(PHONY_OWN) carry-synth eco-carry eco-carry-bad mutant-proofs mutant-proofs-bad restitch picture eco ci ci-function ci-layout model-check bench-36 signoff-function all synth floorplan place cts route timing block-points early check-floorplan check-floorplan-bad \
   signoff model bench clean handoff handoff-compare
 
 all: place
@@ -69,20 +69,29 @@ check-floorplan-bad:
 	  status=$$?; cat $(WORK_HOME)/check_floorplan_bad.log; \
 	  test $$status -ne 0 && grep -q '^check_floorplan: [1-9][0-9]* failed' $(WORK_HOME)/check_floorplan_bad.log
 
-# the whole flow to GDS from the committed files, the release run of the sign-off command in both modes, the project's
-# own measurements and the hand-off views; every script runs even when an earlier one fails, and the target fails if
-# any did
+# the whole flow to GDS from the committed files and the release run of the sign-off command on the released
+# database (release 1.0); then release 1.1's ECO on that database (its synthesis runs beside the first sign-off run),
+# the release run of the ECO's configuration, the guard's bad input, the project's own measurements on the ECO's
+# database and the hand-off views from it. Every check runs even when an earlier one fails, and the target fails if
+# any did.
 OWN_CHECKS := design-shares clock-report reset-sim scan-shift power
 OWN_BAD_CHECKS := design-shares-bad clock-report-bad reset-sim-bad scan-shift-bad power-bad
+CARRY_FINAL := FINAL_RESULTS=$(CARRY_RESULTS) STITCH_LOG=$(CARRY_REPORTS)/eco_carry.txt
 signoff:
 	$(ORFS) finish
 	$(MAKE) eco
 	$(ORFS) gds
-	failed=""; \
+	mkdir -p $(CARRY_HOME); failed=""; \
+	$(MAKE) --no-print-directory carry-synth > $(CARRY_HOME)/carry-synth.log 2>&1 & synth=$$!; \
 	signoff run signoff/rsmp.toml --release -j $(NUM_CORES) || failed="$$failed signoff"; \
-	for check in $(OWN_CHECKS) $(OWN_BAD_CHECKS) handoff handoff-compare; do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
+	if wait $$synth && $(MAKE) --no-print-directory eco-carry; then \
+	  signoff run signoff/rsmp_carry.toml --release -j $(NUM_CORES) || failed="$$failed signoff-carry"; \
+	  for check in eco-carry-bad $(OWN_CHECKS) $(OWN_BAD_CHECKS) handoff handoff-compare; do \
+	    $(MAKE) --no-print-directory $$check $(CARRY_FINAL) || failed="$$failed $$check"; \
+	  done; \
+	else \
+	  tail -5 $(CARRY_HOME)/carry-synth.log; failed="$$failed eco-carry"; \
+	fi; \
 	echo "make signoff: failed:$${failed:- none}"; test -z "$$failed"
 
 # hand-off views of the routed block: GDS, abstract LEF, netlist, SPEF, the resolved SDC of each mode and a late
@@ -96,7 +105,7 @@ HANDOFF_VIEW_STEPS := liberty:SS liberty:TT liberty:FF
 define handoff_sessions
 jobs=""; for step in $(1); do \
   name=$${step%%:*}; value=$${step#*:}; \
-  DESIGN=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef OUT=$(2) STEP=$$name MODE=$$value CORNER=$$value \
+  DESIGN=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef OUT=$(2) STEP=$$name MODE=$$value CORNER=$$value \
     timeout 1200 openroad -exit -no_splash -threads 1 scripts/handoff.tcl > $(2)/logs/$$name-$$value.log 2>&1 & \
   jobs="$$jobs $$!"; \
 done; \
@@ -109,8 +118,8 @@ endef
 
 handoff:
 	test -n "$(HANDOFF)" && rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/rsmp.gds
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/rsmp.spef
+	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF)/rsmp.gds
+	cp $(FINAL_RESULTS)/6_final.spef $(HANDOFF)/rsmp.spef
 	$(call handoff_sessions,$(HANDOFF_STEPS),$(HANDOFF))
 	$(call handoff_sessions,$(HANDOFF_VIEW_STEPS),$(HANDOFF))
 	$(PYTHON) scripts/pin_list.py $(HANDOFF)/rsmp.lef --netlist $(HANDOFF)/rsmp.v --out $(HANDOFF)/rsmp_pins.csv
@@ -184,10 +193,49 @@ eco:
 	$(PYTHON) scripts/hold_table.py $(ECO_HOME)/before $(ECO_HOME)/after > $(REPORTS)/eco_hold_table.txt; \
 	  status=$$?; cat $(REPORTS)/eco_hold_table.txt; test $$status -eq 0
 
+# Release 1.1's ECO on the released routed database: the patch in eco/ applied to a copy of the flow folder gives
+# the new synthesis netlist (the ECO's files.synth), and flow/eco_carry.tcl removes from the database the registers
+# that it drops.
+CARRY_HOME := $(WORK_HOME)/carry
+CARRY_RESULTS := $(WORK_HOME)/results/asap7/rsmp/carry
+CARRY_REPORTS := $(WORK_HOME)/reports/asap7/rsmp/carry
+
+carry-synth:
+	test -n "$(CARRY_HOME)" && rm -rf $(CARRY_HOME)/flow && mkdir -p $(CARRY_HOME)
+	cp -r flow $(CARRY_HOME)/flow
+	patch -p1 --no-backup-if-mismatch -d $(CARRY_HOME) < eco/carry.patch
+	$(ORFS) FLOW_VARIANT=carry RSMP_FLOW=$(CARRY_HOME)/flow synth
+
+# the change on the released routed database (after the hold ECO), then the final report and GDS of the new variant
+CARRY_ENV = ECO_INPUT=$(RESULTS)/6_final.odb ECO_OLD_NETLIST=$(RESULTS)/1_2_yosys.v \
+  ECO_NEW_NETLIST=$(CARRY_RESULTS)/1_2_yosys.v
+eco-carry:
+	mkdir -p $(CARRY_HOME) $(CARRY_RESULTS) $(CARRY_REPORTS)
+	ECO_STEP=apply $(CARRY_ENV) ECO_STITCH_LOG=$(STITCH_LOG) ECO_OUTPUT=$(CARRY_RESULTS)/6_1_fill.odb \
+	  ECO_REPORT=$(CARRY_REPORTS)/eco_carry.txt ECO_FILL="$(ECO_FILL)" MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M2 \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/eco_carry.tcl > $(CARRY_HOME)/eco_carry.log 2>&1; \
+	  status=$$?; grep '^eco_carry: ' $(CARRY_HOME)/eco_carry.log; test $$status -eq 0
+	cp $(RESULTS)/6_1_fill.sdc $(CARRY_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=carry do-6_report
+	$(ORFS) FLOW_VARIANT=carry do-gds
+
+# the guard must stop the change when the new netlist drops a register that has no tied input
+eco-carry-bad:
+	mkdir -p $(CARRY_HOME)
+	sed -f tests/cases/carry_bad/rename_register.sed $(CARRY_RESULTS)/1_2_yosys.v > $(CARRY_HOME)/bad_netlist.v
+	ECO_STEP=check $(CARRY_ENV) ECO_NEW_NETLIST=$(CARRY_HOME)/bad_netlist.v \
+	  openroad -exit -no_splash flow/eco_carry.tcl > $(CARRY_HOME)/eco_carry_bad.log 2>&1; \
+	  status=$$?; grep '^eco_carry: ' $(CARRY_HOME)/eco_carry_bad.log; test $$status -eq 1 && \
+	  grep -q '^eco_carry: FAIL .*u_ramp.product_carry\[30\]$$_DFFE_PP_, which the new netlist drops, has no tied input' \
+	    $(CARRY_HOME)/eco_carry_bad.log
+
 # own measurements on the routed design, each also run on a bad input that it must reject
 OWN_HOME := $(CURDIR)/build/own
-FINAL_ODB ?= $(RESULTS)/6_final.odb
-FINAL_NETLIST ?= $(RESULTS)/6_final.v
+FINAL_RESULTS ?= $(RESULTS)
+FINAL_ODB ?= $(FINAL_RESULTS)/6_final.odb
+FINAL_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+# the 'scan:' lines of the chains: the stitching's, or the ECO's report for its variant
+STITCH_LOG ?= $(WORK_HOME)/logs/asap7/rsmp/base/3_3_place_gp.log
 
 # clock-gated flops, SLVT share, utilization and outline
 design-shares:
@@ -205,7 +253,7 @@ design-shares-bad:
 # clock skew and insertion delay at every corner and mode
 CLOCK_STAGE ?= 6_final
 clock-report:
-	$(PYTHON) scripts/clock_report.py $(RESULTS)/$(CLOCK_STAGE).odb --out $(OWN_HOME)/clock
+	$(PYTHON) scripts/clock_report.py $(FINAL_RESULTS)/$(CLOCK_STAGE).odb --out $(OWN_HOME)/clock
 
 clock-report-bad:
 	mkdir -p $(OWN_HOME)
@@ -219,11 +267,12 @@ clock-report-bad:
 
 # scan shift through all eight chains
 scan-shift:
-	$(PYTHON) scripts/scan_shift.py $(FINAL_NETLIST)
+	$(PYTHON) scripts/scan_shift.py $(FINAL_NETLIST) --stitch-log $(STITCH_LOG)
 
 scan-shift-bad:
 	mkdir -p $(OWN_HOME)
-	$(PYTHON) scripts/scan_shift.py $(FINAL_NETLIST) --patch tests/cases/scan_bad/break_link.sed --build $(OWN_HOME)/scan_bad \
+	$(PYTHON) scripts/scan_shift.py $(FINAL_NETLIST) --stitch-log $(STITCH_LOG) --patch tests/cases/scan_bad/break_link.sed \
+	  --build $(OWN_HOME)/scan_bad \
 	  > $(OWN_HOME)/scan_bad.log 2>&1; status=$$?; cat $(OWN_HOME)/scan_bad.log; \
 	  test $$status -eq 1 && grep -q '^scan_shift: FAIL .*chain 7 broken' $(OWN_HOME)/scan_bad.log
 

@@ -20,3 +20,24 @@ rsmp,setup_slack_ns,0.009395
 rsmp,synth_cells,114892
 rsmp,timed_endpoints,60352
 rsmp,wire_length_um,504654
+rsmp_carry,bench_block_points,48
+rsmp_carry,bench_input_rate,1.125
+rsmp_carry,bench_latency_cycles,181
+rsmp_carry,bench_load_end_ns,1752
+rsmp_carry,bench_load_start_ns,45
+rsmp_carry,bench_output_rate,1.5
+rsmp_carry,cell_area_um2,17464.1
+rsmp_carry,core_area_um2,28441.9
+rsmp_carry,die_area_um2,30254.5
+rsmp_carry,excepted_endpoints,1022
+rsmp_carry,exceptions,18
+rsmp_carry,hold_slack_ns,0.008041
+rsmp_carry,input_rate_scaled,1.5
+rsmp_carry,max_delays_ns,13
+rsmp_carry,output_rate_scaled,2
+rsmp_carry,period_ns,1
+rsmp_carry,power_mw,84.7413
+rsmp_carry,setup_slack_ns,0.009395
+rsmp_carry,synth_cells,114889
+rsmp_carry,timed_endpoints,60346
+rsmp_carry,wire_length_um,504641
