@@ -10,9 +10,10 @@ Views
 -----
 
 ``make handoff`` writes the views to ``build/handoff``, or to the folder given
-as ``HANDOFF``, from the database that ``make signoff`` routed. Release 1.0's
-views come from run route-14, whose ``make signoff`` runs ``make handoff``
-after ``make power``, whose activity it copies. Each view is
+as ``HANDOFF``, from the database that ``make signoff`` routed. Release 1.1's
+views come from the ECO's database (flow variant ``carry``, run eco-1), and
+``make signoff`` runs ``make handoff`` on it after ``make power``, whose
+activity it copies. Release 1.0's views came from run route-14. Each view is
 written in an OpenROAD session of its own on one thread. The abstract, the
 netlist and the two resolved constraint files are written side by side first,
 and the three sessions of the timing views follow, since they read the
@@ -56,6 +57,23 @@ resolved functional constraints. Run handoff-2 took 7 min 17 s.
    * - ``rsmp_full.saif``, ``rsmp_idle.saif``
      - activity of the full-load and the idle power window
      - ``scripts/power.py --saif-out`` (``make power``)
+
+Changes in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 removes three registers from release 1.0's routed database and
+changes nothing else that a parent places or routes against. The ECO's
+``[frozen]`` check found no change in ports, pin shapes, pin order or
+outline against route-14's database, so the abstract and the pin list keep
+release 1.0's pins and the floorplan needs no change. The netlist and SPEF
+lose ``u_ramp.product_carry[31:33]`` and gain three tie cells
+(``eco_carry_tie_1`` to ``_3``). Scan chain 0 holds 1,838 flops instead of
+1,841. Each scan flop inverts, so chain 0 now returns its pattern true where
+release 1.0's returned it inverted, and the tester's shift length and
+expected data for that chain change (``make scan-shift`` reads both from the
+netlist). Every view is
+written again from the ECO's database, and its comparison with the netlist
+is in run eco-1. Timing at the ports moved by under 0.5 ps.
 
 Each corner's views are written in a session that loads only that corner,
 since with several corners loaded the fast view gets the slow delays. A parent

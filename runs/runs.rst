@@ -373,6 +373,28 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - 0
      - 0
      - route-14.rst
+   * - synth-4 (the ECO's synthesis, patch of eco/)
+     - synthesis, the ECO's files.synth
+     - 114,889
+     - 15,312
+     - 137.70 x 206.55 (die 2:3)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - synth-4.rst
+   * - eco-1 (ECO on route-14's database, release 1.1)
+     - sign-off, release bars
+     - 114,889
+     - 15,312
+     - 137.70 x 206.55 (die 2:3)
+     - +9.4
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - eco-1.rst
    * - ci-6 (CI clone of 1d9be7b, release 1.0)
      - placement
      - 114,892

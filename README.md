@@ -10,7 +10,29 @@ cycle. The block is implemented in ASAP7 at 1.0 GHz on clk_core, with clk_half
 (AXI4-Lite) and clk_qtr divided on the block, eight SRAM macros and a scan
 shift mode with eight chains.
 
-![routed layout, run route-14](runs/route-14.png)
+![routed layout after the ECO, run eco-1](runs/eco-1.png)
+
+## Release 1.1
+
+Release 1.1 is release 1.0's routed database with one ECO (run eco-1). The
+three registers `u_ramp.product_carry[31:33]` always load 0, which synthesis
+finds only after mapping, so release 1.0 kept them as flops with a tied
+input and its RTL comparison left them to random cycles. The ECO removes them
+with their input tie cells, drives their loads from tie cells at the 1 that
+they held, and closes scan chain 0 over them. The final netlist is now proved
+equal to the RTL at every compare point. Ports, pins, pin order, outline,
+clock tree and the placement of every other cell are unchanged, which the
+ECO's `[frozen]` check shows against route-14's database, and setup, hold
+and power moved by less than 0.5 ps and 0.001 mW.
+
+`make signoff` rebuilds release 1.0's database and signs it off as before,
+then synthesizes the RTL with the patch in `eco/` (the ECO's synthesis
+netlist), applies the ECO (`make eco-carry`) and runs
+`signoff run signoff/rsmp_carry.toml --release`, the own scripts and the
+hand-off on the ECO's database. Run eco-1 did the ECO and its sign-off on
+route-14's database in the main checkout at commit 926eb9e, with
+`SIGNOFF PASS` on the release bars. A `make signoff` of a clean clone of the
+release 1.1 commit has not run yet.
 
 ## Release 1.0
 
@@ -26,22 +48,23 @@ what a parent closes are in `doc/integration.rst`.
 
 ## Targets and results
 
-Figures come from run route-14 (sign-off run at the slow corner, SS, unless
-stated) and its own scripts.
+Figures come from run eco-1, the ECO on route-14's database (sign-off run at
+the slow corner, SS, unless stated), and its own scripts. Where the ECO left
+a figure as it was, route-14 gave the same.
 
 | target | limit | result | from |
 | --- | --- | --- | --- |
-| setup, SS / TT / FF | met | +9.4 ps / +211.9 ps / +281.7 ps, worst on clk_core | sign-off run |
+| setup, SS / TT / FF | met | +9.4 ps / +211.5 ps / +281.6 ps, worst on clk_core | sign-off run |
 | hold, every corner and mode | at least 5 ps (goal) | +8.0 ps at FF, +16.7 ps at TT, +29.3 ps at SS, func and shift | sign-off run, after `make eco` |
 | scan shift setup | met | +4,655.7 ps | sign-off run |
-| skew within each domain | at most 80 ps | 79.0 ps (scan_clk in shift; 77.1 ps clk_core) | `make clock-report` |
+| skew within each domain | at most 80 ps | 79.0 ps (scan_clk in shift; 77.4 ps clk_core) | `make clock-report` |
 | skew at ratio paths | at most 80 ps | 21.1 ps | `make clock-report` |
-| insertion from the `clk_core` pin | 350 ps, 420 ps through a divider | 329.6 ps clk_core (mean 313.1 ps), 324.4 ps clk_half and clk_qtr at SS | `make clock-report` |
+| insertion from the `clk_core` pin | 350 ps, 420 ps through a divider | 329.6 ps clk_core (mean 313.3 ps), 324.4 ps clk_half and clk_qtr at SS | `make clock-report` |
 | idle power | at most 15% of full load | 1.581 mW against 73.878 mW, 2.1% (TT); scenario, activity and power by part in `doc/integration.rst` | `make power` |
 | flops behind clock gates | at least 90% | 98.2% (13.5% behind leaf gates) | `make design-shares` |
 | SLVT instances | at most 35% | 13.3% | `make design-shares` |
 | utilization and outline | 54% at synthesis, 2:3, die at most 30,260 um2 | 53.8% at synthesis, 64.0% routed; die 142.02 x 213.03 um (30,254.5 um2) and core 137.7 x 206.55 um, both 2:3 | `make design-shares`, sign-off goal |
-| scan shift, eight chains | every chain returns its pattern | 14,727 flops, 8 chains, pass | `make scan-shift` |
+| scan shift, eight chains | every chain returns its pattern | 14,724 flops, 8 chains, pass | `make scan-shift` |
 | four-state reset simulation | no control output unknown | 0 unknown in six sequences | `make reset-sim` |
 | static IR drop | at most 3% | 2.39% (16.7 mV) | sign-off run |
 | DRC, LVS | clean | 0 deck violations, every pin traced | sign-off run |
@@ -51,11 +74,20 @@ stated) and its own scripts.
 | testbench | every run passes on RTL and on the final netlist | 12 of 12 (bench and gatesim); 12 of 12 at N = 36 (`make bench-36`, run bench-4) | sign-off run |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off run |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; the three survivors proved unobservable (`make mutant-proofs`, run mutants-1) | sign-off run |
-| RTL comparison of the final netlist | proved | pass, 3 of 47,618 points on random cycles (run synth-3) | sign-off run |
+| RTL comparison of the final netlist | proved | every point proved, 15,988 of 15,988 registers, none on random cycles | sign-off run |
 | timing views against the netlist | | every signal port at SS, TT and FF; largest difference +10.4 ps (hold at `smp_valid`, SS) | `make handoff-compare` |
-| cells at synthesis | about 50,000 planned, 150,000 allowed | 114,892 (133,413 routed) | sign-off run |
+| cells at synthesis | about 50,000 planned, 150,000 allowed | 114,889 (133,410 routed) | sign-off run |
 
 ## Status
+
+Closed in release 1.1:
+
+- The RTL comparison of the final netlist proves every compare point. The
+  three registers that always load 0, and whose next state release 1.0's
+  comparison left to random cycles, are removed by an ECO on the routed
+  database behind a guard that stops unless the registers that the new
+  synthesis netlist drops are exactly those with a tied input (runs synth-4
+  and eco-1).
 
 Closed in release 1.0:
 
@@ -79,16 +111,13 @@ Closed in release 1.0:
 
 Open, with their reasons:
 
+- `make signoff` of a clean clone of the release 1.1 commit has not run.
+  Run eco-1 applied the ECO to route-14's database in the main checkout, so
+  the rebuild of that database and the ECO from it are not yet shown in one
+  run.
 - The skew within a domain is 79.0 ps against 80, since the registers that
   the clock-tree stage clocks early for setup are the earliest clock pins of
-  their domain (241.7 ps against a mean of 313.1 ps at SS, run route-14).
-- The RTL comparison rests on random cycles at three compare points,
-  `u_ramp.product_carry[31:33]`. These flops always load 0, which only ABC
-  finds after mapping, so the netlist keeps them with a tied input. A
-  synthesis step that replaces such a flop by its constant closes the
-  comparison on the synthesis netlist (run synth-3), but it changes the gate
-  netlist, and placement, clock tree and routing would be redone with the
-  margins above, so release 1.0 keeps the netlist.
+  their domain (241.7 ps against a mean of 313.3 ps at SS, run eco-1).
 - The SRAMs are the kit's placeholder macros with typical-only timing, so
   paths and power through them are estimates, and the GDS holds no SRAM
   layout.
@@ -125,7 +154,8 @@ Open, with their reasons:
 
 The project needs the tools installed on the chip machine: Yosys (with
 `read_slang`), Verilator, Icarus Verilog, OpenROAD-flow-scripts in `$FLOW_HOME`
-with its ASAP7 platform, KLayout, Python 3 with NumPy, and `signoff`, the
+with its ASAP7 platform, KLayout, Python 3 with NumPy, GNU `patch`, and
+`signoff`, the
 sign-off command. `signoff` is the project's sign-off: only its `SIGNOFF PASS`
 counts as signed off. The project's own scripts measure only what it does not:
 skew and insertion delay, idle power, clock-gate and SLVT shares, utilization
@@ -152,14 +182,21 @@ repair at placement (run ci-6).
 `make signoff` builds the whole flow from the committed files to GDS, with an
 ECO stage after the final report (`make eco`: cells on the last setup misses
 at SS become their SLVT twins, and every endpoint under 8 ps of hold at any
-corner and mode gets buffers on the routed database, run hold-1), runs
+corner and mode gets buffers on the routed database, run hold-1), and runs
 `signoff run signoff/rsmp.toml --release` (every check, both modes, nothing
-may be pending), the project's own measurements, each also on a bad input
-that it must reject, and `make handoff` and `make handoff-compare`. At 12
-threads it took 206 minutes from a clean clone (run route-14),
-with a peak of 18.4 GB in detailed routing and 19.5 GB in the ECO's
-incremental routing. A miss would stand in
-`signoff/pending` with its figure; the list is empty.
+may be pending) on that database, release 1.0's. Beside that run it
+synthesizes the RTL with the patch in `eco/` (`make carry-synth`, flow variant
+`carry`). It then applies release 1.1's ECO to release 1.0's database
+(`make eco-carry`, run eco-1), runs
+`signoff run signoff/rsmp_carry.toml --release` on the result, shows the
+ECO's guard failing on a renamed register (`make eco-carry-bad`), and runs
+the project's own measurements, each also on a bad input that it must
+reject, and `make handoff` and `make handoff-compare` on the ECO's database.
+Release 1.0's part took 157 minutes at 12 threads from a clean clone (run
+route-14), with a peak of 18.4 GB in detailed routing and 19.5 GB in the
+hold ECO's incremental routing; the ECO took 14 minutes and 18.3 GB (run
+eco-1). A miss would stand in `signoff/pending` with its figure; the list is
+empty.
 
 | target | what it measures |
 | --- | --- |
