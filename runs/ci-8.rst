@@ -1,0 +1,11 @@
+ci-8: CI on release 1.1's commit
+================================
+
+``env -i PATH=... HOME=<empty folder> FLOW_HOME=... .ci/run`` in a clean
+clone of commit 5e0455a, with no other run on the machine::
+
+   ci: 7 passed, 0 failed
+
+It passed in 12 min 21 s (ci-7: 13 min 6 s on f1eaf32). The commits since
+ci-7 add the ECO's targets and configuration, which CI does not run, so its
+checks are those of ci-7. The ECO is checked only by ``make signoff``.

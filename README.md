@@ -88,6 +88,8 @@ Closed in release 1.1:
   database behind a guard that stops unless the registers that the new
   synthesis netlist drops are exactly those with a tied input (runs synth-4
   and eco-1).
+- CI passes from a clean clone of the release 1.1 commit in 12 minutes
+  21 seconds (run ci-8); it does not run the ECO.
 
 Closed in release 1.0:
 
@@ -176,8 +178,9 @@ repairing setup, `RSMP_PLACE_REPAIR=0`) and without timing- or
 routability-driven global placement, since it judges constraints, the
 floorplan, the scan chains and legality rather than timing. `.ci/run` calls
 it with 12 threads. From a clean clone with an empty HOME it passed in
-13 minutes 6 seconds (run ci-7), against 22 minutes 37 seconds with the timing
-repair at placement (run ci-6).
+12 minutes 21 seconds on the release 1.1 commit (run ci-8) and 13 minutes
+6 seconds on release 1.0's (run ci-7), against 22 minutes 37 seconds with the
+timing repair at placement (run ci-6).
 
 `make signoff` builds the whole flow from the committed files to GDS, with an
 ECO stage after the final report (`make eco`: cells on the last setup misses
