@@ -17,7 +17,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_H
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' RSMP_PLACE_REPAIR=$(RSMP_PLACE_REPAIR)
 
 PHONY_OWN := design-shares design-shares-bad reset-sim reset-sim-bad clock-report clock-report-bad scan-shift scan-shift-bad power power-bad
-.PHONY: $(PHONY_OWN) carry-synth eco-carry eco-carry-bad mutant-proofs mutant-proofs-bad restitch picture eco ci ci-function ci-layout model-check bench-36 signoff-function all synth floorplan place cts route timing block-points early check-floorplan check-floorplan-bad \
+.PHONY: $(PHONY_OWN) carry-synth eco-carry eco-carry-bad carry-pictures mutant-proofs mutant-proofs-bad restitch picture eco ci ci-function ci-layout model-check bench-36 signoff-function all synth floorplan place cts route timing block-points early check-floorplan check-floorplan-bad \
   signoff model bench clean handoff handoff-compare
 
 all: place
@@ -218,6 +218,18 @@ eco-carry:
 	cp $(RESULTS)/6_1_fill.sdc $(CARRY_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=carry do-6_report
 	$(ORFS) FLOW_VARIANT=carry do-gds
+
+# pictures of the change: the removed registers before and the new tie cells after, with the nets that lost or
+# gained a pin and are not clock or scan-enable nets (a glob's '??' matches an escaped bracket)
+CARRY_AREA := 80.0 20.0 92.0 32.0
+CARRY_NETS := _005330_ _005331_ _008532_ net31770
+CARRY_CELLS := $(foreach bit,31 32 33,u_ramp.product_carry??$(bit)??*_DFFE_PP_)
+carry-pictures:
+	mkdir -p $(CARRY_HOME)
+	DESIGN=$(RESULTS)/6_final.odb AREA='$(CARRY_AREA)' CELLS='$(CARRY_CELLS)' NETS='$(CARRY_NETS)' \
+	  OUT=$(CARRY_HOME)/before.png QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -threads 1 scripts/area_picture.tcl
+	DESIGN=$(CARRY_RESULTS)/6_final.odb AREA='$(CARRY_AREA)' CELLS='eco_carry_tie_*' NETS='$(CARRY_NETS)' \
+	  OUT=$(CARRY_HOME)/after.png QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -threads 1 scripts/area_picture.tcl
 
 # the guard must stop the change when the new netlist drops a register that has no tied input
 eco-carry-bad:

@@ -48,6 +48,15 @@ them (52, 4, 1 and then 0 violations, 5 minutes). The fill went back into the
 freed sites, and the flow's final report and GDS stages ran on the result
 (flow variant ``carry``).
 
+The area of the change, 12 um square, before (the three registers in green)
+and after (the three tie cells in green), with the four nets that gained or
+lost a functional or scan pin in yellow (``make carry-pictures``; fill and
+tap cells hidden):
+
+.. image:: eco-1-before.png
+
+.. image:: eco-1-after.png
+
 The guard was seen to fail on a bad input (``make eco-carry-bad``): with one
 register of the new netlist renamed (``tests/cases/carry_bad``), it stopped
 with::

@@ -227,7 +227,8 @@ threads), and `make mutant-proofs-bad` shows each proof failing on a bad input
 Other targets: `make model` (vectors and accuracy), `make bench` (the twelve
 testbench runs), `make bench-36` (the same at `BLOCK_POINTS` 36), `make synth`,
 `make place`, `make cts`, `make route`, `make block-points` (first synthesis
-at both block sizes), `make picture STAGE=...`, `make restitch` (the one-off
+at both block sizes), `make picture STAGE=...`, `make carry-pictures` (the
+area of release 1.1's ECO before and after), `make restitch` (the one-off
 re-stitch of run route-1's database).
 
 ## RTL freeze
