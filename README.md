@@ -14,7 +14,8 @@ shift mode with eight chains.
 
 ## Release 1.1
 
-Release 1.1 is release 1.0's routed database with one ECO (run eco-1). The
+Release 1.1 is commit 5e0455a, whose build inputs are those of commit
+926eb9e: release 1.0's routed database with one ECO (run eco-1). The
 three registers `u_ramp.product_carry[31:33]` always load 0, which synthesis
 finds only after mapping, so release 1.0 kept them as flops with a tied
 input and its RTL comparison left them to random cycles. The ECO removes them
