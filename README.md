@@ -22,8 +22,9 @@ input and its RTL comparison left them to random cycles. The ECO removes them
 with their input tie cells, drives their loads from tie cells at the 1 that
 they held, and closes scan chain 0 over them. The final netlist is now proved
 equal to the RTL at every compare point. Ports, pins, pin order, outline,
-clock tree and the placement of every other cell are unchanged, which the
-ECO's `[frozen]` check shows against route-14's database, and setup, hold
+the clock tree apart from the three removed sinks, and the placement of every
+other cell are unchanged, which the ECO's `[frozen]` check shows against
+route-14's database, and setup, hold
 and power moved by less than 0.5 ps and 0.001 mW.
 
 `make signoff` rebuilds release 1.0's database and signs it off as before,
