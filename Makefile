@@ -76,7 +76,7 @@ check-floorplan-bad:
 # any did.
 OWN_CHECKS := design-shares clock-report reset-sim scan-shift power
 OWN_BAD_CHECKS := design-shares-bad clock-report-bad reset-sim-bad scan-shift-bad power-bad
-CARRY_FINAL := FINAL_RESULTS=$(CARRY_RESULTS) STITCH_LOG=$(CARRY_REPORTS)/eco_carry.txt
+CARRY_FINAL = FINAL_RESULTS=$(CARRY_RESULTS) STITCH_LOG=$(CARRY_REPORTS)/eco_carry.txt
 signoff:
 	$(ORFS) finish
 	$(MAKE) eco

@@ -395,6 +395,17 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - 0
      - 0
      - eco-1.rst
+   * - route-15 (clean clone of 5e0455a, release 1.1)
+     - sign-off of both configurations, release bars; own scripts failed
+     - 114,889
+     - 15,312
+     - 137.70 x 206.55 (die 2:3)
+     - +9.4
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - route-15.rst
    * - ci-6 (CI clone of 1d9be7b, release 1.0)
      - placement
      - 114,892

@@ -34,7 +34,11 @@ netlist), applies the ECO (`make eco-carry`) and runs
 hand-off on the ECO's database. Run eco-1 did the ECO and its sign-off on
 route-14's database in the main checkout at commit 926eb9e, with
 `SIGNOFF PASS` on the release bars. A `make signoff` of a clean clone of the
-release 1.1 commit has not run yet.
+release 1.1 commit (run route-15) rebuilt route-14's database with the same
+SHA-1, signed it off, applied the ECO with the same SHA-1 as eco-1 and ended
+`SIGNOFF PASS` for both configurations with `--release`, but then called the
+own scripts and the hand-off on an empty results folder, a Makefile fault
+fixed after it.
 
 ## Release 1.0
 
@@ -115,10 +119,10 @@ Closed in release 1.0:
 
 Open, with their reasons:
 
-- `make signoff` of a clean clone of the release 1.1 commit has not run.
-  Run eco-1 applied the ECO to route-14's database in the main checkout, so
-  the rebuild of that database and the ECO from it are not yet shown in one
-  run.
+- `make signoff` of a clean clone has not yet passed as a whole for
+  release 1.1. Run route-15 passed both sign-off runs, but its own scripts
+  and hand-off failed on an empty results folder (fixed since), so those
+  steps stand on run eco-1, whose database route-15 reproduced bit for bit.
 - The skew within a domain is 79.0 ps against 80, since the registers that
   the clock-tree stage clocks early for setup are the earliest clock pins of
   their domain (241.7 ps against a mean of 313.3 ps at SS, run eco-1).
