@@ -44,7 +44,7 @@ empty folder. Run eco-1 had called each script with the folder given on the
 command line, which hid it. The bad inputs that take the netlist failed for
 the same reason; ``design-shares-bad`` and ``clock-report-bad``, which read
 only their own cases, passed. The definition now expands when used (commit
-after 5e0455a); printed from the Makefile, it gave
+04d060d); printed from the Makefile, it gave
 ``FINAL_RESULTS= STITCH_LOG=/eco_carry.txt`` before the change and the ECO's
 folders after it.
 
