@@ -66,3 +66,27 @@ Minutes from the start, read from the files' times:
      - 165
    * - the ECO's sign-off run (``--release``)
      - 183
+
+Own scripts after the fix
+-------------------------
+
+After the fix, the twelve steps that had failed or passed without their
+database ran again in the same clone, on its ECO database, with the folders
+that the fixed ``make signoff`` passes (``FINAL_RESULTS`` and ``STITCH_LOG``
+on the command line, the same environment), one after the other in 52
+minutes::
+
+   design_shares: PASS gated 98.2% (leaf 13.5%) of 14736 flops, slvt 13.3% of 133410 instances, die 142.02 x 213.03 um 0.6667
+   clock_report: PASS 6 runs, skew 79.0 ps (80), ratio paths 21.1 ps (80), insertion clk_core 329.6 ps (350), insertion clk_half/clk_qtr 324.4 ps (420)
+   reset_sim: PASS 0 control outputs unknown in 6 runs of 200 ns from power-up
+   scan_shift: PASS 8 chains, 14724 flops
+   power: PASS idle 1.581 mW, full 73.878 mW, ratio 2.1%
+   pin_list: PASS 341 pins written to .../rsmp_pins.csv (west 43, east 178, south 99, north 21)
+   largest difference: +10.4 ps, SS smp_valid hold
+   handoff_compare: PASS, worst slack in ps over the bits of each port, port delays 0 at the clk_core port, setup from the late view and hold from the early view
+   own checks on the ECO database: failed: none
+
+Each bad input was rejected. The abstract, the pin list, the netlist, the
+functional constraints and the timing views are the same files as eco-1's.
+A single ``make signoff`` of the fixed commit, from a clean clone, has not
+run, so the whole sequence is not yet shown in one run.

@@ -38,7 +38,8 @@ release 1.1 commit (run route-15) rebuilt route-14's database with the same
 SHA-1, signed it off, applied the ECO with the same SHA-1 as eco-1 and ended
 `SIGNOFF PASS` for both configurations with `--release`, but then called the
 own scripts and the hand-off on an empty results folder, a Makefile fault
-fixed after it.
+fixed after it. Run again in that clone with the folders that the fixed
+target passes, every own script, bad input and the hand-off passed.
 
 ## Release 1.0
 
@@ -121,8 +122,9 @@ Open, with their reasons:
 
 - `make signoff` of a clean clone has not yet passed as a whole for
   release 1.1. Run route-15 passed both sign-off runs, but its own scripts
-  and hand-off failed on an empty results folder (fixed since), so those
-  steps stand on run eco-1, whose database route-15 reproduced bit for bit.
+  and hand-off failed on an empty results folder. After the fix they passed
+  in the same clone when called as the fixed target calls them; one run of
+  the fixed commit from a clean clone has not been made.
 - The skew within a domain is 79.0 ps against 80, since the registers that
   the clock-tree stage clocks early for setup are the earliest clock pins of
   their domain (241.7 ps against a mean of 313.3 ps at SS, run eco-1).
