@@ -396,7 +396,7 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - 0
      - eco-1.rst
    * - route-15 (clean clone of 5e0455a, release 1.1)
-     - sign-off of both configurations, release bars; own scripts failed
+     - sign-off of both configurations, release bars; own scripts failed, passed after the fix
      - 114,889
      - 15,312
      - 137.70 x 206.55 (die 2:3)
