@@ -101,6 +101,10 @@ compares the ECO's database with route-14's ``6_final.odb``:
      - ``u_ramp.phase[0][12]`` (its scan input) and ``u_ramp.step[19]`` to
        ``[23]`` (their logic now reads the constants), listed
 
+A first sign-off run on the ECO's first database, before ``except`` was
+written, failed ``frozen`` on exactly these items (and ``record``, which had
+no rows yet); the list above was taken from its failure lines.
+
 Its figures, each bounded by a goal at what the change needs: 3 cells
 added, 6 removed, 0 resized, 0 moved, 10 nets rerouted (the seven above and
 the three input tie nets that were removed). All ten goals passed.

@@ -56,8 +56,9 @@ what a parent closes are in `doc/integration.rst`.
 ## Targets and results
 
 Figures come from run eco-1, the ECO on route-14's database (sign-off run at
-the slow corner, SS, unless stated), and its own scripts. Where the ECO left
-a figure as it was, route-14 gave the same.
+the slow corner, SS, unless stated), and its own scripts; run route-15
+rebuilt the same database bit for bit from a clean clone and gave the same
+figures. Where the ECO left a figure as it was, route-14 gave the same.
 
 | target | limit | result | from |
 | --- | --- | --- | --- |
