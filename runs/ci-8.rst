@@ -9,3 +9,10 @@ clone of commit 5e0455a, with no other run on the machine::
 It passed in 12 min 21 s (ci-7: 13 min 6 s on f1eaf32). The commits since
 ci-7 add the ECO's targets and configuration, which CI does not run, so its
 checks are those of ci-7. The ECO is checked only by ``make signoff``.
+
+ci-9: the same on commit e7e4197
+--------------------------------
+
+After the Makefile gained the picture target and the fix of ``make signoff``'s
+own-script folders, CI ran again the same way on a clean clone of commit
+e7e4197 and passed (``ci: 7 passed, 0 failed``) in 13 min 8 s.

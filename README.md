@@ -97,7 +97,8 @@ Closed in release 1.1:
   synthesis netlist drops are exactly those with a tied input (runs synth-4
   and eco-1).
 - CI passes from a clean clone of the release 1.1 commit in 12 minutes
-  21 seconds (run ci-8); it does not run the ECO.
+  21 seconds (run ci-8), and of commit e7e4197, with the Makefile fix, in
+  13 minutes 8 seconds (run ci-9); it does not run the ECO.
 
 Closed in release 1.0:
 
