@@ -11,7 +11,8 @@ Views
 
 ``make handoff`` writes the views to ``build/handoff``, or to the folder given
 as ``HANDOFF``, from the database that ``make signoff`` routed. Release 1.1's
-views come from the ECO's database (flow variant ``carry``, run eco-1), and
+views come from the ECO's database (flow variant ``carry``, run eco-1; run
+route-16 wrote the same files from a clean clone of the release 1.1 commit), and
 ``make signoff`` runs ``make handoff`` on it after ``make power``, whose
 activity it copies. Release 1.0's views came from run route-14. Each view is
 written in an OpenROAD session of its own on one thread. The abstract, the

@@ -1,4 +1,4 @@
-ci-8: CI on release 1.1's commit
+ci-8: CI on commit 5e0455a
 ================================
 
 ``env -i PATH=... HOME=<empty folder> FLOW_HOME=... .ci/run`` in a clean
@@ -16,3 +16,12 @@ ci-9: the same on commit e7e4197
 After the Makefile gained the picture target and the fix of ``make signoff``'s
 own-script folders, CI ran again the same way on a clean clone of commit
 e7e4197 and passed (``ci: 7 passed, 0 failed``) in 13 min 8 s.
+
+ci-10: the same on the release 1.1 commit d03759f
+-------------------------------------------------
+
+After run route-16, CI ran the same way on a clean clone of commit d03759f,
+the release 1.1 commit, with no other run on the machine, and passed
+(``ci: 7 passed, 0 failed``) in 16 min 40 s. The commit adds only a run
+record to e7e4197, so its checks are those of ci-9; the time was not broken
+down by step, and the difference from ci-9's 13 min 8 s was not traced.

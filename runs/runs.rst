@@ -406,6 +406,17 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - 0
      - 0
      - route-15.rst
+   * - route-16 (clean clone of d03759f, release 1.1)
+     - sign-off of both configurations, release bars; own scripts and hand-off passed
+     - 114,889
+     - 15,312
+     - 137.70 x 206.55 (die 2:3)
+     - +9.4
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - route-16.rst
    * - ci-6 (CI clone of 1d9be7b, release 1.0)
      - placement
      - 114,892
@@ -440,6 +451,17 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - not routed
      - ci-8.rst
    * - ci-9 (CI clone of e7e4197, Makefile fix)
+     - placement
+     - 114,892
+     - 15,313
+     - 137.70 x 206.55 (die 2:3)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - ci-8.rst
+   * - ci-10 (CI clone of d03759f, release 1.1)
      - placement
      - 114,892
      - 15,313

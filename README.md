@@ -14,18 +14,19 @@ shift mode with eight chains.
 
 ## Release 1.1
 
-Release 1.1 is commit 5e0455a, whose build inputs are those of commit
-926eb9e: release 1.0's routed database with one ECO (run eco-1). The
-three registers `u_ramp.product_carry[31:33]` always load 0, which synthesis
-finds only after mapping, so release 1.0 kept them as flops with a tied
-input and its RTL comparison left them to random cycles. The ECO removes them
+Release 1.1 is commit d03759f, whose build inputs are those of commit
+926eb9e with one Makefile fix (commit 04d060d): release 1.0's routed database
+with one ECO (runs eco-1 and route-16). The three registers
+`u_ramp.product_carry[31:33]` always load 0, which synthesis finds only after
+mapping, so release 1.0 kept them as flops with a tied input and its RTL
+comparison left them to random cycles. The ECO removes them
 with their input tie cells, drives their loads from tie cells at the 1 that
 they held, and closes scan chain 0 over them. The final netlist is now proved
 equal to the RTL at every compare point. Ports, pins, pin order, outline,
 the clock tree apart from the three removed sinks, and the placement of every
 other cell are unchanged, which the ECO's `[frozen]` check shows against
-route-14's database, and setup, hold
-and power moved by less than 0.5 ps and 0.001 mW.
+route-14's database, and setup, hold and power moved by less than 0.5 ps
+and 0.001 mW.
 
 `make signoff` rebuilds release 1.0's database and signs it off as before,
 then synthesizes the RTL with the patch in `eco/` (the ECO's synthesis
@@ -33,13 +34,16 @@ netlist), applies the ECO (`make eco-carry`) and runs
 `signoff run signoff/rsmp_carry.toml --release`, the own scripts and the
 hand-off on the ECO's database. Run eco-1 did the ECO and its sign-off on
 route-14's database in the main checkout at commit 926eb9e, with
-`SIGNOFF PASS` on the release bars. A `make signoff` of a clean clone of the
-release 1.1 commit (run route-15) rebuilt route-14's database with the same
-SHA-1, signed it off, applied the ECO with the same SHA-1 as eco-1 and ended
-`SIGNOFF PASS` for both configurations with `--release`, but then called the
-own scripts and the hand-off on an empty results folder, a Makefile fault
-fixed after it. Run again in that clone with the folders that the fixed
-target passes, every own script, bad input and the hand-off passed.
+`SIGNOFF PASS` on the release bars. One `make signoff NUM_CORES=12` of a
+clean clone of the release 1.1 commit (run route-16, 260 minutes, empty
+HOME) rebuilt route-14's database with the same SHA-1, signed it off, applied
+the ECO with the same SHA-1 as eco-1, ended `SIGNOFF PASS` for both
+configurations with `--release`, passed every own script and each of their
+bad inputs on the ECO's database, wrote the hand-off views from it (the same
+files as eco-1's) and ended `make signoff: failed: none`. An earlier run of
+commit 5e0455a (route-15) had passed both sign-off runs but called the own
+scripts and the hand-off on an empty results folder, the Makefile fault that
+04d060d fixed.
 
 ## Release 1.0
 
@@ -56,9 +60,9 @@ what a parent closes are in `doc/integration.rst`.
 ## Targets and results
 
 Figures come from run eco-1, the ECO on route-14's database (sign-off run at
-the slow corner, SS, unless stated), and its own scripts; run route-15
-rebuilt the same database bit for bit from a clean clone and gave the same
-figures. Where the ECO left a figure as it was, route-14 gave the same.
+the slow corner, SS, unless stated), and its own scripts; run route-16
+rebuilt the same database bit for bit from a clean clone of the release 1.1
+commit and gave the same figures. Where the ECO left a figure as it was, route-14 gave the same.
 
 | target | limit | result | from |
 | --- | --- | --- | --- |
@@ -96,9 +100,14 @@ Closed in release 1.1:
   database behind a guard that stops unless the registers that the new
   synthesis netlist drops are exactly those with a tied input (runs synth-4
   and eco-1).
-- CI passes from a clean clone of the release 1.1 commit in 12 minutes
-  21 seconds (run ci-8), and of commit e7e4197, with the Makefile fix, in
-  13 minutes 8 seconds (run ci-9); it does not run the ECO.
+- One `make signoff` of a clean clone of the release 1.1 commit passes as a
+  whole: both configurations signed off with `--release`, every own script
+  and bad input, and the hand-off written from the ECO's database (run
+  route-16).
+- CI passes from a clean clone of the release 1.1 commit in 16 minutes
+  40 seconds (run ci-10), and passed on the earlier commits 5e0455a in
+  12 minutes 21 seconds (run ci-8) and e7e4197 in 13 minutes 8 seconds
+  (run ci-9); it does not run the ECO.
 
 Closed in release 1.0:
 
@@ -122,11 +131,6 @@ Closed in release 1.0:
 
 Open, with their reasons:
 
-- `make signoff` of a clean clone has not yet passed as a whole for
-  release 1.1. Run route-15 passed both sign-off runs, but its own scripts
-  and hand-off failed on an empty results folder. After the fix they passed
-  in the same clone when called as the fixed target calls them; one run of
-  the fixed commit from a clean clone has not been made.
 - The skew within a domain is 79.0 ps against 80, since the registers that
   the clock-tree stage clocks early for setup are the earliest clock pins of
   their domain (241.7 ps against a mean of 313.3 ps at SS, run eco-1).
@@ -188,8 +192,9 @@ repairing setup, `RSMP_PLACE_REPAIR=0`) and without timing- or
 routability-driven global placement, since it judges constraints, the
 floorplan, the scan chains and legality rather than timing. `.ci/run` calls
 it with 12 threads. From a clean clone with an empty HOME it passed in
-12 minutes 21 seconds on the release 1.1 commit (run ci-8) and 13 minutes
-6 seconds on release 1.0's (run ci-7), against 22 minutes 37 seconds with the
+16 minutes 40 seconds on the release 1.1 commit (run ci-10; 12 minutes 21
+seconds on 5e0455a, run ci-8) and 13 minutes 6 seconds on release 1.0's (run
+ci-7), against 22 minutes 37 seconds with the
 timing repair at placement (run ci-6).
 
 `make signoff` builds the whole flow from the committed files to GDS, with an
@@ -208,8 +213,10 @@ reject, and `make handoff` and `make handoff-compare` on the ECO's database.
 Release 1.0's part took 157 minutes at 12 threads from a clean clone (run
 route-14), with a peak of 18.4 GB in detailed routing and 19.5 GB in the
 hold ECO's incremental routing; the ECO took 14 minutes and 18.3 GB (run
-eco-1). A miss would stand in `signoff/pending` with its figure; the list is
-empty.
+eco-1). The whole of `make signoff`, release 1.0's part, the ECO, both
+sign-off runs, the own scripts and the hand-off, took 260 minutes at 12
+threads from a clean clone of the release 1.1 commit (run route-16). A miss
+would stand in `signoff/pending` with its figure; the list is empty.
 
 | target | what it measures |
 | --- | --- |
