@@ -27,7 +27,9 @@ eco-1:
   the same records as route-14's apart from the 256 time stamps of its
   library and structure headers.
 - The ECO's ``6_1_fill.odb`` (``4aa3d84f…``) and ``6_final.odb``
-  (``934b6f33…``) equal eco-1's, so eco-1's figures are this run's.
+  (``934b6f33…``) equal eco-1's, so eco-1's figures are this run's, and
+  its layout is the picture of run eco-1 (``eco-1.png``), which was not drawn
+  again.
 - The ECO stage printed::
 
      eco_carry: 14739 registers and 49 clock gates in the released synthesis netlist, 14736 and 49 in the new one
