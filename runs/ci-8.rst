@@ -25,3 +25,10 @@ the release 1.1 commit, with no other run on the machine, and passed
 (``ci: 7 passed, 0 failed``) in 16 min 40 s. The commit adds only a run
 record to e7e4197, so its checks are those of ci-9; the time was not broken
 down by step, and the difference from ci-9's 13 min 8 s was not traced.
+
+ci-11: the same on commit 57a7a55
+---------------------------------
+
+CI ran the same way on a clean clone of commit 57a7a55, which adds only run
+records and README wording to d03759f, and passed (``ci: 7 passed,
+0 failed``) in 16 min 2 s.

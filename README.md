@@ -105,14 +105,16 @@ Closed in release 1.1:
   and bad input, and the hand-off written from the ECO's database (run
   route-16).
 - CI passes from a clean clone of the release 1.1 commit in 16 minutes
-  40 seconds (run ci-10), and passed on the earlier commits 5e0455a in
+  40 seconds (run ci-10) and of 57a7a55, which adds records, in 16 minutes
+  2 seconds (run ci-11); it passed on the earlier commits 5e0455a in
   12 minutes 21 seconds (run ci-8) and e7e4197 in 13 minutes 8 seconds
   (run ci-9); it does not run the ECO.
 
 Closed in release 1.0:
 
 - The outline is a limit of the specification and a goal of the sign-off
-  run (die area at most 30,260 um2; 30,254.5 um2).
+  run (die area at most 30,260 um2; 30,254.5 um2 in runs route-14, eco-1
+  and route-16).
 - Hold keeps at least 5 ps at every endpoint, corner and mode, for the
   parent's flat timing: the ECO on the routed database buffered 27 endpoints,
   taking the worst hold at FF from +0.1 ps to +8.0 ps with setup at SS and the
