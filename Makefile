@@ -16,8 +16,9 @@ RSMP_PLACE_REPAIR ?= 1
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' RSMP_PLACE_REPAIR=$(RSMP_PLACE_REPAIR)
 
-PHONY_OWN := design-shares design-shares-bad reset-sim reset-sim-bad clock-report clock-report-bad scan-shift scan-shift-bad power power-bad
-.PHONY: $(PHONY_OWN) carry-synth eco-carry eco-carry-bad carry-pictures mutant-proofs mutant-proofs-bad restitch picture eco ci ci-function ci-layout model-check bench-36 signoff-function all synth floorplan place cts route timing block-points early check-floorplan check-floorplan-bad \
+PHONY_OWN := design-shares design-shares-bad reset-sim reset-sim-bad clock-report clock-report-bad scan-shift scan-shift-bad power power-bad \
+  power-leakage-bad
+.PHONY: $(PHONY_OWN) carry-synth eco-carry eco-carry-bad signoff-base signoff-carry leak-parasitics eco-leak eco-leak-bad vt-picture vt-picture-bad carry-pictures mutant-proofs mutant-proofs-bad ratio-proof ratio-proof-bad restitch picture eco ci ci-function ci-layout model-check bench-36 signoff-function all synth floorplan place cts route timing block-points early check-floorplan check-floorplan-bad \
   signoff model bench clean handoff handoff-compare
 
 all: place
@@ -69,30 +70,45 @@ check-floorplan-bad:
 	  status=$$?; cat $(WORK_HOME)/check_floorplan_bad.log; \
 	  test $$status -ne 0 && grep -q '^check_floorplan: [1-9][0-9]* failed' $(WORK_HOME)/check_floorplan_bad.log
 
-# the whole flow to GDS from the committed files and the release run of the sign-off command on the released
-# database (release 1.0); then release 1.1's ECO on that database (its synthesis runs beside the first sign-off run),
-# the release run of the ECO's configuration, the guard's bad input, the project's own measurements on the ECO's
-# database and the hand-off views from it. Every check runs even when an earlier one fails, and the target fails if
-# any did.
+# The whole flow from the committed files: release 1.0's database (the flow to GDS with its ECO) and release 1.1's
+# synthesis beside it, release 1.1's ECO on release 1.0's database, each database checked against the SHA-1 of the
+# released one (run route-16), sign-off's parasitics of release 1.1, release 1.2's swap, the release run of its
+# configuration, the swap check's bad input, the project's own measurements on release 1.2's database with their bad
+# inputs, and the hand-off views from it. Every check after the swap runs even when an earlier one fails, and the
+# target fails if any did. The release runs of releases 1.0 and 1.1 are signoff-base and signoff-carry.
+RELEASE_1_0_SHA1 := 67e76f6b6e7b075ce9b4471a7da46661bc371a2e
+RELEASE_1_1_SHA1 := 934b6f333afc43d17172b38f16479b746efe1e9e
 OWN_CHECKS := design-shares clock-report reset-sim scan-shift power
-OWN_BAD_CHECKS := design-shares-bad clock-report-bad reset-sim-bad scan-shift-bad power-bad
-CARRY_FINAL = FINAL_RESULTS=$(CARRY_RESULTS) STITCH_LOG=$(CARRY_REPORTS)/eco_carry.txt
+OWN_BAD_CHECKS := design-shares-bad clock-report-bad reset-sim-bad scan-shift-bad power-bad power-leakage-bad
 signoff:
-	$(ORFS) finish
-	$(MAKE) eco
-	$(ORFS) gds
-	mkdir -p $(CARRY_HOME); failed=""; \
+	mkdir -p $(CARRY_HOME)
 	$(MAKE) --no-print-directory carry-synth > $(CARRY_HOME)/carry-synth.log 2>&1 & synth=$$!; \
-	signoff run signoff/rsmp.toml --release -j $(NUM_CORES) || failed="$$failed signoff"; \
-	if wait $$synth && $(MAKE) --no-print-directory eco-carry; then \
-	  signoff run signoff/rsmp_carry.toml --release -j $(NUM_CORES) || failed="$$failed signoff-carry"; \
-	  for check in eco-carry-bad $(OWN_CHECKS) $(OWN_BAD_CHECKS) handoff handoff-compare; do \
-	    $(MAKE) --no-print-directory $$check $(CARRY_FINAL) || failed="$$failed $$check"; \
-	  done; \
-	else \
-	  tail -5 $(CARRY_HOME)/carry-synth.log; failed="$$failed eco-carry"; \
-	fi; \
+	  $(ORFS) finish && $(MAKE) eco && $(ORFS) gds; status=$$?; \
+	  wait $$synth || { tail -5 $(CARRY_HOME)/carry-synth.log; status=1; }; test $$status -eq 0
+	echo "$(RELEASE_1_0_SHA1)  $(RESULTS)/6_final.odb" | sha1sum -c
+	$(MAKE) eco-carry
+	echo "$(RELEASE_1_1_SHA1)  $(CARRY_RESULTS)/6_final.odb" | sha1sum -c
+	$(MAKE) leak-parasitics
+	$(MAKE) eco-leak
+	failed=""; \
+	signoff run signoff/rsmp_leak.toml --release -j $(NUM_CORES) || failed="$$failed signoff-leak"; \
+	for check in eco-leak-bad $(OWN_CHECKS) $(OWN_BAD_CHECKS) handoff handoff-compare; do \
+	  $(MAKE) --no-print-directory $$check $(LEAK_FINAL) || failed="$$failed $$check"; \
+	done; \
 	echo "make signoff: failed:$${failed:- none}"; test -z "$$failed"
+
+# release runs of releases 1.0 and 1.1 on their databases
+signoff-base:
+	signoff run signoff/rsmp.toml --release -j $(NUM_CORES)
+
+signoff-carry:
+	signoff run signoff/rsmp_carry.toml --release -j $(NUM_CORES)
+
+# sign-off's parasitics of release 1.1's database, which release 1.2's swap is timed with
+LEAK_PARASITICS := $(WORK_HOME)/leak-parasitics
+leak-parasitics:
+	signoff run signoff/rsmp_carry.toml --only parasitics -j $(NUM_CORES) --out $(LEAK_PARASITICS)
+	test -s $(LEAK_PARASITICS)/parasitics/SS.spef
 
 # hand-off views of the routed block: GDS, abstract LEF, netlist, SPEF, the resolved SDC of each mode and a late
 # and an early timing view at each corner, each session on one thread. The views are written from the resolved
@@ -241,6 +257,84 @@ eco-carry-bad:
 	  grep -q '^eco_carry: FAIL .*u_ramp.product_carry\[30\]$$_DFFE_PP_, which the new netlist drops, has no tied input' \
 	    $(CARRY_HOME)/eco_carry_bad.log
 
+# Release 1.2's leakage recovery on release 1.1's routed database: cells become their twins of a higher threshold
+# voltage where every path through them keeps the setup guard at SS (flow/eco_leak.tcl), timed on sign-off's SS
+# parasitics of release 1.1. Flops with hold under 20 ps at any corner and mode keep their masters. The result is
+# checked at every corner and mode, and only the final report and the GDS are made again.
+LEAK_HOME := $(WORK_HOME)/leak
+LEAK_RESULTS := $(WORK_HOME)/results/asap7/rsmp/leak
+LEAK_REPORTS := $(WORK_HOME)/reports/asap7/rsmp/leak
+LEAK_SPEF ?= $(LEAK_PARASITICS)/parasitics/SS.spef
+LEAK_THREADS := 8
+# release 1.1's worst setup at SS, +9.395 ps (run eco-1), less 0.5 ps
+LEAK_SETUP_MIN := 8.895
+LEAK_FINAL = FINAL_RESULTS=$(LEAK_RESULTS) STITCH_LOG=$(CARRY_REPORTS)/eco_carry.txt
+
+# checks of database $(1) against release 1.1's netlist at every corner and mode, into folder $(2)
+define leak_checks
+mkdir -p $(2); jobs=""; for scan in $(ECO_SCANS); do \
+  corner=$${scan%%:*}; mode=$${scan#*:}; \
+  ECO_STEP=check ECO_INPUT=$(1) ECO_START_NETLIST=$(CARRY_RESULTS)/6_final.v ECO_SPEF=$(LEAK_SPEF) \
+    ECO_CORNER=$$corner ECO_MODE=$$mode ECO_WORK=$(2) ECO_SETUP_MIN=$(LEAK_SETUP_MIN) \
+    timeout 1800 openroad -exit -no_splash -threads 1 flow/eco_leak.tcl > $(2)/$$corner-$$mode.log 2>&1 & \
+  jobs="$$jobs $$!"; \
+done; \
+failed=""; for job in $$jobs; do wait $$job || failed=yes; done; \
+grep -h '^eco_leak: ' $(2)/*.log; test -z "$$failed"
+endef
+
+eco-leak:
+	test -s $(LEAK_SPEF) || { echo "eco_leak: FAIL no sign-off parasitics $(LEAK_SPEF)"; exit 1; }
+	rm -rf $(LEAK_HOME) $(LEAK_RESULTS); mkdir -p $(LEAK_HOME) $(LEAK_RESULTS) $(LEAK_REPORTS)
+	$(call eco_scans,$(CARRY_RESULTS)/6_final.odb,$(LEAK_SPEF),$(LEAK_HOME)/hold)
+	ECO_STEP=swap ECO_INPUT=$(CARRY_RESULTS)/6_final.odb ECO_SPEF=$(LEAK_SPEF) ECO_WORK=$(LEAK_HOME) \
+	  ECO_HOLD_LISTS="$(foreach scan,$(ECO_SCANS),$(LEAK_HOME)/hold/$(subst :,-,$(scan)).tsv)" \
+	  ECO_OUTPUT=$(LEAK_RESULTS)/6_1_fill.odb ECO_REPORT=$(LEAK_REPORTS)/eco_leak.txt \
+	  timeout 7200 openroad -exit -no_splash -threads $(LEAK_THREADS) flow/eco_leak.tcl > $(LEAK_HOME)/swap.log 2>&1; \
+	  status=$$?; grep '^eco_leak: ' $(LEAK_HOME)/swap.log; test $$status -eq 0
+	$(call leak_checks,$(LEAK_RESULTS)/6_1_fill.odb,$(LEAK_HOME)/check)
+	cp $(CARRY_RESULTS)/6_1_fill.sdc $(LEAK_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=leak do-6_report
+	$(ORFS) FLOW_VARIANT=leak do-gds
+
+# the check must stop a result with a clock buffer and a cell of the worst path swapped
+eco-leak-bad:
+	mkdir -p $(LEAK_HOME)/bad
+	ECO_STEP=force ECO_INPUT=$(LEAK_RESULTS)/6_final.odb ECO_LIST=tests/cases/leak_bad/force.txt \
+	  ECO_OUTPUT=$(LEAK_HOME)/bad/forced.odb openroad -exit -no_splash -threads 1 flow/eco_leak.tcl \
+	  > $(LEAK_HOME)/bad/force.log 2>&1 || { cat $(LEAK_HOME)/bad/force.log; exit 1; }
+	ECO_STEP=check ECO_INPUT=$(LEAK_HOME)/bad/forced.odb ECO_START_NETLIST=$(CARRY_RESULTS)/6_final.v \
+	  ECO_SPEF=$(LEAK_SPEF) ECO_CORNER=SS ECO_MODE=func ECO_WORK=$(LEAK_HOME)/bad ECO_SETUP_MIN=$(LEAK_SETUP_MIN) \
+	  timeout 1800 openroad -exit -no_splash -threads 1 flow/eco_leak.tcl > $(LEAK_HOME)/bad/check.log 2>&1; \
+	  status=$$?; grep '^eco_leak: ' $(LEAK_HOME)/bad/check.log; test $$status -eq 1 && \
+	  grep -q '^eco_leak: FAIL .* is on a clock network' $(LEAK_HOME)/bad/check.log && \
+	  grep -q '^eco_leak: FAIL .* under the guard of 20 ps' $(LEAK_HOME)/bad/check.log
+
+# the die with cells coloured by threshold voltage, release 1.2's database unless DESIGN_ODB names another
+# (make vt-picture DESIGN_ODB=$(CARRY_RESULTS)/6_final.odb OUT=$(LEAK_HOME)/vt_before.png gives release 1.1's)
+DESIGN_ODB ?= $(LEAK_RESULTS)/6_final.odb
+OUT ?= $(LEAK_HOME)/vt.png
+vt-picture:
+	mkdir -p $(dir $(OUT))
+	COLOUR=vt DESIGN=$(DESIGN_ODB) BOXES=$(basename $(OUT))_boxes.txt \
+	  openroad -exit -no_splash -threads 1 scripts/layout_picture.tcl > $(basename $(OUT)).log 2>&1 || \
+	  { grep -v '^\[INFO' $(basename $(OUT)).log; exit 1; }
+	$(PYTHON) scripts/layout_picture.py --colour vt --title '$(TITLE)' $(basename $(OUT))_boxes.txt $(OUT)
+
+# the picture must stop on a die without logic cells and on a cell of no known threshold voltage
+vt-picture-bad:
+	mkdir -p $(WORK_HOME)/vt_picture_bad
+	for case in no_logic unknown_vt; do \
+	  COLOUR=vt DESIGN=tests/cases/vt_picture_bad/$$case.def BOXES=$(WORK_HOME)/vt_picture_bad/$$case.txt \
+	    openroad -exit -no_splash -threads 1 scripts/layout_picture.tcl > $(WORK_HOME)/vt_picture_bad/$$case.log 2>&1 || exit 1; \
+	  $(PYTHON) scripts/layout_picture.py --colour vt $(WORK_HOME)/vt_picture_bad/$$case.txt \
+	    $(WORK_HOME)/vt_picture_bad/$$case.png 2> $(WORK_HOME)/vt_picture_bad/$$case.err; \
+	  status=$$?; cat $(WORK_HOME)/vt_picture_bad/$$case.err; test $$status -eq 1 || exit 1; \
+	done
+	grep -q '^layout_picture: no logic cell' $(WORK_HOME)/vt_picture_bad/no_logic.err
+	grep -q '^layout_picture: u_regs.inverter_1 (INVx1_ASAP7_75t_SRAM) has no SLVT, LVT or RVT suffix' \
+	  $(WORK_HOME)/vt_picture_bad/unknown_vt.err
+
 # own measurements on the routed design, each also run on a bad input that it must reject
 OWN_HOME := $(CURDIR)/build/own
 FINAL_RESULTS ?= $(RESULTS)
@@ -288,10 +382,12 @@ scan-shift-bad:
 	  > $(OWN_HOME)/scan_bad.log 2>&1; status=$$?; cat $(OWN_HOME)/scan_bad.log; \
 	  test $$status -eq 1 && grep -q '^scan_shift: FAIL .*chain 7 broken' $(OWN_HOME)/scan_bad.log
 
-# idle and full-load standard-cell power, activity from gate-level simulation of the final netlist
+# idle and full-load standard-cell power, activity from gate-level simulation of the final netlist, and release 1.2's
+# target for the leakage at SS in the idle window (35% below release 1.1's 2.686 mW, run power-2)
+POWER_LEAKAGE_LIMIT ?= 1.75
 power:
 	$(PYTHON) scripts/power.py --netlist $(FINAL_NETLIST) --database $(FINAL_ODB) --build $(OWN_HOME)/power \
-	  --saif-out $(OWN_HOME)/power/saif
+	  --saif-out $(OWN_HOME)/power/saif --leakage-limit $(POWER_LEAKAGE_LIMIT)
 
 power-bad:
 	mkdir -p $(OWN_HOME)
@@ -300,6 +396,16 @@ power-bad:
 	  status=$$?; cat $(OWN_HOME)/power_bad.log; \
 	  test $$status -ne 0 && tail -1 $(OWN_HOME)/power_bad.log | grep -q '^power: FAIL .*failed check' && \
 	  grep -q 'FAIL idle: clk_gated toggled' $(OWN_HOME)/power_bad.log && grep -q 'FAIL full: 0 nets in scope' $(OWN_HOME)/power_bad.log
+
+# the leakage target must reject release 1.1's database, read with the activity that make power wrote
+power-leakage-bad:
+	mkdir -p $(OWN_HOME)
+	test -s $(OWN_HOME)/power/saif/rsmp_full.saif && test -s $(OWN_HOME)/power/saif/rsmp_idle.saif
+	$(PYTHON) scripts/power.py --database $(CARRY_RESULTS)/6_final.odb --full-activity $(OWN_HOME)/power/saif/rsmp_full.saif \
+	  --idle-activity $(OWN_HOME)/power/saif/rsmp_idle.saif --build $(OWN_HOME)/power_leakage_bad \
+	  --leakage-limit $(POWER_LEAKAGE_LIMIT) > $(OWN_HOME)/power_leakage_bad.log 2>&1; \
+	  status=$$?; cat $(OWN_HOME)/power_leakage_bad.log; \
+	  test $$status -ne 0 && tail -1 $(OWN_HOME)/power_leakage_bad.log | grep -q '^power: FAIL .*1 failed check(s): SS leakage idle'
 
 # four-state simulation from power-up: no control output unknown after reset
 reset-sim:
@@ -319,6 +425,15 @@ mutant-proofs:
 # each bad input must end with a counterexample
 mutant-proofs-bad:
 	$(PYTHON) formal/mutant_proofs.py --bad --build $(WORK_HOME)/formal-bad
+
+# ratio codes are never 3 where they are used, from the power-up reset on; the block schedule that the engines'
+# proof assumes is not decided, so this target fails (run ratio-1)
+ratio-proof:
+	$(PYTHON) formal/ratio_code.py --proof --build $(WORK_HOME)/ratio-code
+
+# each bad input must end with a counterexample
+ratio-proof-bad:
+	$(PYTHON) formal/ratio_code.py --bad --build $(WORK_HOME)/ratio-code-bad
 
 # model and testbench
 model:

@@ -10,11 +10,12 @@ Views
 -----
 
 ``make handoff`` writes the views to ``build/handoff``, or to the folder given
-as ``HANDOFF``, from the database that ``make signoff`` routed. Release 1.1's
-views come from the ECO's database (flow variant ``carry``, run eco-1; run
-route-16 wrote the same files from a clean clone of the release 1.1 commit), and
-``make signoff`` runs ``make handoff`` on it after ``make power``, whose
-activity it copies. Release 1.0's views came from run route-14. Each view is
+as ``HANDOFF``, from the database that ``make signoff`` made. Release 1.2's
+views come from the threshold-voltage swap's database (flow variant ``leak``,
+run leak-1), and ``make signoff`` runs ``make handoff`` on it after ``make
+power``, whose activity it copies. Release 1.1's views came from the ECO's
+database (flow variant ``carry``, runs eco-1 and route-16), release 1.0's from
+run route-14. Each view is
 written in an OpenROAD session of its own on one thread. The abstract, the
 netlist and the two resolved constraint files are written side by side first,
 and the three sessions of the timing views follow, since they read the
@@ -199,10 +200,9 @@ block's ports with the same port environment, the late view for setup and the
 early view for hold. Every port delay is 0 at the ``clk_core`` port. The
 comparison fails on a port that has a path on one side only, on a missing or
 unfinished log and on a line it cannot read, and the target shows that it
-fails on views without the arcs of ``smp_data[3]``. Run handoff-2, on
-route-12's database and the working tree after commit ace2eee, gave these
-largest differences over the bits of each port (view minus netlist, ps,
-positive where the view is optimistic):
+fails on views without the arcs of ``smp_data[3]``. Run leak-1, on release
+1.2's database, gave these largest differences over the bits of each port
+(view minus netlist, ps, positive where the view is optimistic):
 
 .. list-table::
    :header-rows: 1
@@ -211,50 +211,53 @@ positive where the view is optimistic):
      - setup, SS / TT / FF
      - hold, SS / TT / FF
    * - ``smp_data``
-     - +3.2 / +2.1 / +1.4
+     - +3.3 / +2.0 / +1.4
      - +3.4 / +2.4 / +1.7
    * - ``smp_valid``
-     - +1.4 / -0.8 / -3.2
-     - +10.4 / +7.9 / +6.3
+     - +0.1 / -1.5 / -1.6
+     - +10.5 / +8.1 / +6.4
    * - ``smp_ready``
-     - +2.4 / +1.7 / +1.4
-     - +2.3 / +1.3 / +0.7
+     - +2.7 / +1.9 / +1.5
+     - +2.4 / +1.4 / +0.8
    * - ``div_sync``
      - +3.3 / +2.1 / +1.3
      - +4.4 / +2.8 / +1.9
    * - ``tph_phase``, ``tph_valid``
-     - +3.3 / +2.1 / +1.4
-     - +5.2 / +3.8 / +2.9
+     - +3.0 / +1.9 / +1.3
+     - +6.1 / +4.4 / +3.2
    * - ``eq_data``, ``eq_valid``
-     - +5.0 / +4.0 / +4.3
-     - +2.6 / +1.6 / -2.2
+     - +5.1 / +3.8 / +4.0
+     - +2.8 / +1.7 / -1.9
    * - AXI4-Lite inputs
      - +3.2 / +2.0 / +1.4
-     - +2.7 / +1.6 / +1.2
+     - +2.7 / +1.7 / +1.2
    * - AXI4-Lite outputs
-     - +2.5 / +1.8 / +1.4
-     - +2.8 / +1.7 / +1.0
+     - +2.7 / +1.9 / +1.5
+     - +3.1 / +1.8 / +1.0
    * - ``rst_n``
-     - +279.6 / +211.3 / +180.2
+     - +279.6 / +211.3 / +180.1
      -
    * - ``s_axi_aresetn``
-     - +286.1 / +217.8 / +183.0
+     - +286.0 / +217.7 / +182.9
      -
    * - ``scan_in``
-     - +289.9 / +223.9 / +188.6
+     - +290.1 / +224.1 / +188.7
      -
    * - ``scan_out``
-     - -318.9 / -243.8 / -202.8
+     - -318.7 / -243.9 / -202.9
      -
 
-The release run (route-14, after the hold ECO, as route-13 before it) repeated the comparison with
-the same largest differences. The largest difference at a port timed with its
-clock latency is +10.4 ps, at hold of ``smp_valid`` at SS. That port has the longest net of the block (11.1
+The largest difference at a port timed with its clock latency is +10.5 ps, at
+hold of ``smp_valid`` at SS. That port has the longest net of the block (11.1
 fF), which the view gives the parent's driver as a lumped load. Every other
-such port is within 5.2 ps, mostly with the view slightly optimistic. A parent
-therefore keeps at least 11 ps of hold margin at ``smp_valid`` and 6 ps at the
-other ports, or closes them on the netlist and its parasitics. The views were
-not read in a parent design other than the wrapper.
+such port is within 6.1 ps (hold of ``tph_valid`` at SS), mostly with the view
+slightly optimistic. A parent therefore keeps at least 11 ps of hold margin at
+``smp_valid`` and 7 ps at the other ports, or closes them on the netlist and
+its parasitics. Release 1.1's views (runs eco-1 and route-16) and release
+1.0's (runs handoff-2 and route-14) differed by at most 10.4 ps at
+``smp_valid`` and 5.2 ps elsewhere; after the swap the differences are up to
+0.9 ps wider. The views were not read in a parent
+design other than the wrapper.
 
 Abstract
 ~~~~~~~~
@@ -283,8 +286,11 @@ on the block by a two-bit counter without reset, which enables the root gates
 of the divided clocks, and every slice of the resampler must divide in the
 same phase. The ``div_sync`` strobe of the reset sequence sets that phase:
 
-1. Assert ``rst_n`` (and ``s_axi_aresetn`` where the registers are to be
-   cleared). Both assert asynchronously.
+1. Assert ``rst_n`` and ``s_axi_aresetn``. Both assert asynchronously. At
+   power-up both must be asserted, because the staged registers and the apply
+   bit have no other reset and the first window after ``rst_n`` is released
+   applies them. Later, ``rst_n`` alone may be asserted, which keeps the
+   staged registers.
 2. At least four ``clk_core`` cycles later, pulse ``div_sync`` high for one
    ``clk_core`` cycle, at the same edge for every slice. It clears the counter
    at the next edge.
@@ -336,8 +342,8 @@ What the parent closes
   in ``rsmp.gds`` and no power of their own in the views beyond the
   specification's 1.2 mW each. The real macros' views replace them, and the
   paths and hold through them are closed again.
-- Hold at ``smp_valid`` is up to 10.4 ps optimistic in the timing views, and
-  every other port up to 5.2 ps. The block keeps at least 5 ps of hold at
+- Hold at ``smp_valid`` is up to 10.5 ps optimistic in the timing views, and
+  every other port up to 6.1 ps. The block keeps at least 5 ps of hold at
   every endpoint, so a parent keeps its own margin at the ports or closes
   them on ``rsmp.v`` and ``rsmp.spef``.
 - ``rst_n``, ``s_axi_aresetn``, ``scan_in`` and ``scan_out`` are budgeted by
@@ -552,9 +558,8 @@ Power and activity
 ------------------
 
 The block's power is given for two windows of one gate-level simulation of the
-routed netlist (run route-14, the release, equal to route-13; the method is recorded in run
-power-2, on route-12's database, whose figures differ by 0.011 mW at full
-load). ``make power`` simulates
+routed netlist (run leak-1, release 1.2; the method is recorded in run
+power-2, on route-12's database). ``make power`` simulates
 the final netlist with zero delay in Verilator, in a harness that plays the
 distributor, the equalizer and the clock recovery with the testbench case
 ``workload`` and writes no register. Each window's activity is the difference
@@ -604,10 +609,10 @@ at 1 GHz has a rate of 2.
    * - activity
      - full load
      - idle
-   * - pins annotated (448,352)
+   * - pins annotated (448,337)
      - 100%
      - 100%
-   * - mean toggle rate, flip-flop outputs (14,739)
+   * - mean toggle rate, flip-flop outputs (14,736)
      - 0.362
      - 0.0007
    * - mean toggle rate, all nets (133,473)
@@ -629,42 +634,47 @@ specification's 1.2 mW each in both windows.
      - idle, TT
      - leakage at SS
    * - clock tree
-     - 10.519
+     - 10.475
      - 0.180
-     - 0.755
+     - 0.754
      - 0.342
    * - registers
-     - 28.034
-     - 0.390
-     - 0.486
-     - 0.405
+     - 27.413
+     - 0.218
+     - 0.457
+     - 0.227
    * - combinational logic
-     - 35.325
-     - 1.285
-     - 0.340
-     - 1.938
+     - 34.477
+     - 0.717
+     - 0.199
+     - 1.083
    * - standard cells
-     - 73.878
-     - 1.855
-     - 1.581
-     - 2.686
+     - 72.366
+     - 1.115
+     - 1.410
+     - 1.653
    * - SRAMs, 8 at 1.2 mW
      - 9.600
      -
      - 9.600
      -
    * - block
-     - 83.478
+     - 81.966
      -
-     - 11.181
+     - 11.010
      -
 
-Idle standard-cell power is 2.1% of full load at TT. The SRAM figures are
+Idle standard-cell power is 1.9% of full load at TT. Release 1.2's swap
+between threshold-voltage twins took the standard cells' leakage at SS from
+1.855 to 1.115 mW at full load and from 2.686 to 1.653 mW idle, and their
+power at TT from 73.878 to 72.366 mW at full load and from 1.581 to
+1.410 mW idle (release 1.1, runs power-2 and route-16). The clock tree's
+cells kept their masters, so its leakage is unchanged. The SRAM figures are
 estimates, since the kit's SRAM views are typical-only placeholders. Read
 with its own activity, the SRAMs' Liberty gives 22.559 mW at full load and
 6.411 mW idle, which this table does not use. Leakage depends on the state
 that each cell holds, so it differs between the windows. At SS the idle
-standard cells leak 2.686 mW, more than their whole idle power at TT, so a
+standard cells leak 1.653 mW, more than their whole idle power at TT, so a
 parent that budgets parked slices at the hot corner takes the leakage column.
 
 ``make handoff`` copies the activity of the two windows to ``build/handoff`` as

@@ -305,6 +305,12 @@ Both resets assert asynchronously and are released on each domain's clock.
      - all of the above
      - the divider counter
 
+At power-up ``s_axi_aresetn`` must be asserted together with ``rst_n``. The
+staged registers and the apply bit have no other reset, and the first window
+after ``rst_n`` is released applies them, so a staged ratio that powered up at
+the refused code 3 would otherwise be applied (the ratio-code proof's bad
+input, run ratio-1).
+
 While ``rst_n`` is asserted, ``smp_ready`` and ``eq_valid`` are low (both fall
 at once when it is asserted) and ``tph_*`` is ignored. While ``s_axi_aresetn`` is asserted, ``s_axi_awready``,
 ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are

@@ -703,3 +703,24 @@ Full load is the ratio 4/3 workload. Idle standard-cell power must stay at most
 primary threshold (flops); SLVT is used on the clock path, the twiddle and ramp
 multipliers and the bin-buffer read paths, at most 35% of instances; RVT goes
 on paths with slack.
+
+Release 1.2 takes leakage back on the routed database (``make eco-leak``,
+``flow/eco_leak.tcl``, run leak-1). A logic cell or flop moves to its twin of
+a higher threshold voltage (SLVT to LVT or RVT, LVT to RVT), which keeps
+footprint and pins, wherever every path through it keeps at least 20 ps of
+setup slack at SS in both modes after the swap, timed with sign-off's
+parasitics, derates and uncertainty. The 20 ps keep the slowed paths clear of
+the 4 to 6 ps by which a parent's flat timing reads the block worse. No cell
+moves and no wire changes. The clock network keeps its masters: clock
+buffers and inverters, every clock gate, the scan mux, the divider's flops
+and the rest of the root cluster, with the logic that feeds the root cluster.
+Flops with less than 20 ps of hold at any corner and mode keep theirs too,
+since an RVT flop needs up to about 10 ps more hold time at FF. Cells whose
+slack takes the whole swap go to RVT at once. The others move one step at a
+time, in order of leakage saved per ps of delay that the twin added, and each
+swap is timed again and kept only if the guard holds, no driver of the cell
+loses slack below the guard and the slew at its loads stays under 300 ps.
+
+After release 1.2, 82.0% of the instances are RVT, 11.6% LVT and 6.4% SLVT,
+against 66.4%, 20.3% and 13.3% before. The idle standard cells' leakage at
+SS is held at most 1.75 mW, 35% below release 1.1's 2.686 mW.

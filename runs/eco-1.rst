@@ -200,10 +200,11 @@ netlist's slack moved by at most 0.1 ps and the views' by at most 0.4 ps
 Not run or not checked
 ----------------------
 
-- ``make signoff`` of a clean clone of the release 1.1 commit has not run
-  yet. This run worked on route-14's database in the main checkout, so the
-  rebuild of that database by ``make signoff``, and the ECO from it, are not
-  yet shown in one run.
+- This run worked on route-14's database in the main checkout. The rebuild
+  of that database by ``make signoff`` and the ECO from it were shown in one
+  run later: run route-16, a clean clone of the release 1.1 commit, rebuilt
+  route-14's database and this run's ECO database with the same SHA-1 and
+  ended ``SIGNOFF PASS`` for both configurations.
 - The new tie cells' nets and the rerouted clock and scan-enable nets were
   not compared wire by wire with route-14's; the figures above are the whole
   comparison.

@@ -417,6 +417,17 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - 0
      - 0
      - route-16.rst
+   * - leak-1 (threshold-voltage swap on route-16's release 1.1 database, release 1.2)
+     - sign-off, release bars; own scripts and hand-off passed
+     - 114,889
+     - 15,312
+     - 137.70 x 206.55 (die 2:3)
+     - +9.1
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - leak-1.rst
    * - ci-6 (CI clone of 1d9be7b, release 1.0)
      - placement
      - 114,892
@@ -544,8 +555,8 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - not routed
      - ci-5.rst
 
-Testbench runs are recorded in bench-1 to bench-4; the RTL freeze in
-rtl-freeze; the hand-off views of route-12 in handoff-1 and handoff-2, and its
+Testbench runs are recorded in bench-1 to bench-4; the proof of the ratio
+codes from power-up in ratio-1; the RTL freeze in rtl-freeze; the hand-off views of route-12 in handoff-1 and handoff-2, and its
 power with the activity behind it in power-2.
 
 clk_half, clk_qtr and scan_clk have positive slack in every placed run (at

@@ -71,7 +71,15 @@ and the framer, bin mapper and ramp pass that code on to ``rot_ratio``
 through registers that copy it, those with a reset taking 4/3 as well
 (``rsmp_framer.sv``, ``rsmp_bin_mapper.sv``, ``rsmp_ramp.sv``). This was
 read in the RTL, not proved: no check here shows that a copy without a reset
-cannot hold 3 between power-up and its first block. ``setundef -zero`` ties
+cannot hold 3 between power-up and its first block. Run ratio-1 later
+checked every copy and use of the code with SymbiYosys (``make ratio-proof``,
+formal/README.rst, section "Ratio codes from power-up"): the framer's copies
+never hold 3 from the power-up reset on, and the engines' uses never see 3
+from the seventh edge of the gated clock, by k-induction under the framer's
+frame stream. Two rules of that stream are checked only to a bound of 366
+steps, so the point stays open for them. The run also showed that the result
+needs ``s_axi_aresetn`` asserted at power-up, which the interface description
+now requires. ``setundef -zero`` ties
 the undriven bits to 0, so the netlist would read a zero entry there. The RTL
 stays as it is; sign-off's ``structure`` check, which looks for badly driven
 nets in the final netlist, passed on both databases, and its ``rtl`` check

@@ -265,8 +265,9 @@ set physical [expr {$count(tap) + $count(fill)}]
 set all [llength $instances]
 if {$judged == 0} { give_up "no standard cells besides physical-only cells" }
 set slvt [share $threshold(SL) $judged]
-puts [format "threshold: %d LVT, %d RVT, %d SLVT of %d cells (physical-only cells and macros aside)" \
-  $threshold(L) $threshold(R) $threshold(SL) $judged]
+puts [format "threshold: %d LVT (%.1f%%), %d RVT (%.1f%%), %d SLVT (%.1f%%) of %d cells (physical-only cells and macros aside)" \
+  $threshold(L) [share $threshold(L) $judged] $threshold(R) [share $threshold(R) $judged] \
+  $threshold(SL) [share $threshold(SL) $judged] $judged]
 puts [format "note slvt_all: %.1f%% of all %d instances" [share $threshold(SL) $all] $all]
 verdict [expr {$slvt <= 35.0}] slvt [format "%.1f%% (%d of %d instances less physical-only cells and macros, limit 35%%)" \
   $slvt $threshold(SL) $judged]

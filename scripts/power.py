@@ -528,6 +528,8 @@ def main():
     parser.add_argument("--full-activity", help="use this SAIF for full load instead of simulating")
     parser.add_argument("--idle-activity", help="use this SAIF for idle instead of simulating")
     parser.add_argument("--limit", type=float, default=15.0, help="idle over full load, percent")
+    parser.add_argument("--leakage-limit", type=float, default=None,
+                        help="standard-cell leakage at SS in the idle window, mW; not judged if not given")
     parser.add_argument("--saif-out", help="copy each window's activity here as rsmp_full.saif and rsmp_idle.saif "
                                            "when every check passes")
     args = parser.parse_args()
@@ -836,11 +838,17 @@ def main():
             say(f"  {'PASS' if ok else 'FAIL'} {text}")
         checks.append((ratio <= args.limit, f"idle {ratio:.2f}% of full load (limit {args.limit:.0f}%)"))
         say(f"  {'PASS' if checks[-1][0] else 'FAIL'} {checks[-1][1]}")
+        idle_leakage = milliwatts(cells_leakage["idle"])
+        if args.leakage_limit is not None:
+            checks.append((idle_leakage <= args.leakage_limit,
+                           f"SS leakage idle {idle_leakage:.3f} mW (limit {args.leakage_limit:g} mW)"))
+            say(f"  {'PASS' if checks[-1][0] else 'FAIL'} {checks[-1][1]}")
         failed = [text for ok, text in checks if not ok]
         if args.saif_out:
             copy_activity(activity, Path(args.saif_out).resolve(), not failed, say)
         (work / "power_report.txt").write_text("\n".join(report) + "\n")
-        figures = f"idle {milliwatts(idle_cells):.3f} mW, full {milliwatts(full_cells):.3f} mW, ratio {ratio:.1f}%"
+        figures = (f"idle {milliwatts(idle_cells):.3f} mW, full {milliwatts(full_cells):.3f} mW, ratio {ratio:.1f}%, "
+                   f"SS leakage idle {idle_leakage:.3f} mW, full {milliwatts(cells_leakage['full']):.3f} mW")
         if failed:
             print(f"power: FAIL {figures}, {len(failed)} failed check(s): {failed[0]}")
             return 1

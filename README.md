@@ -10,7 +10,28 @@ cycle. The block is implemented in ASAP7 at 1.0 GHz on clk_core, with clk_half
 (AXI4-Lite) and clk_qtr divided on the block, eight SRAM macros and a scan
 shift mode with eight chains.
 
-![routed layout after the ECO, run eco-1](runs/eco-1.png)
+![routed layout of release 1.2, run leak-1](runs/leak-1.png)
+
+## Release 1.2
+
+Release 1.2 takes leakage back from release 1.1's routed database with an ECO
+that changes only cell masters between threshold-voltage twins, which share
+footprint and pins (`make eco-leak`, flow variant `leak`, run leak-1).
+26,727 logic cells and flops moved to a higher threshold voltage wherever
+every path through them keeps 20 ps of setup slack at SS in both modes,
+timed as sign-off times it. No cell was added, removed or moved and no net
+was rerouted, which the `[frozen]` check of `signoff/rsmp_leak.toml` shows
+against release 1.1's database. The clock network, the root cluster with the
+divider, and flops with less than 20 ps of hold at any corner keep their
+masters. In the idle window the standard cells now leak 1.653 mW at SS
+against 2.686 mW, 38.5% less, and the worst setup slack at SS moved from
++9.4 ps to +9.1 ps. Run leak-1 made the database in the main checkout from
+route-16's databases and signed it off with `--release`; one `make signoff`
+of a clean clone of the release commit has not run yet.
+
+| cells coloured by threshold voltage, release 1.1 | release 1.2 |
+| --- | --- |
+| ![release 1.1](runs/leak-1-vt-before.png) | ![release 1.2](runs/leak-1-vt-after.png) |
 
 ## Release 1.1
 
@@ -28,11 +49,12 @@ other cell are unchanged, which the ECO's `[frozen]` check shows against
 route-14's database, and setup, hold and power moved by less than 0.5 ps
 and 0.001 mW.
 
-`make signoff` rebuilds release 1.0's database and signs it off as before,
-then synthesizes the RTL with the patch in `eco/` (the ECO's synthesis
-netlist), applies the ECO (`make eco-carry`) and runs
+`make signoff` as it stood at release 1.1 rebuilt release 1.0's database and
+signed it off, then synthesized the RTL with the patch in `eco/` (the ECO's
+synthesis netlist), applied the ECO (`make eco-carry`) and ran
 `signoff run signoff/rsmp_carry.toml --release`, the own scripts and the
-hand-off on the ECO's database. Run eco-1 did the ECO and its sign-off on
+hand-off on the ECO's database. Those sign-off runs are now `make
+signoff-base` and `make signoff-carry`. Run eco-1 did the ECO and its sign-off on
 route-14's database in the main checkout at commit 926eb9e, with
 `SIGNOFF PASS` on the release bars. One `make signoff NUM_CORES=12` of a
 clean clone of the release 1.1 commit (run route-16, 260 minutes, empty
@@ -59,22 +81,25 @@ what a parent closes are in `doc/integration.rst`.
 
 ## Targets and results
 
-Figures come from run eco-1, the ECO on route-14's database (sign-off run at
-the slow corner, SS, unless stated), and its own scripts; run route-16
-rebuilt the same database bit for bit from a clean clone of the release 1.1
-commit and gave the same figures. Where the ECO left a figure as it was, route-14 gave the same.
+Figures come from run leak-1, release 1.2's swap on release 1.1's database
+(sign-off run at the slow corner, SS, unless stated), and its own scripts.
+Where the swap left a figure as it was, runs eco-1 and route-16 (release 1.1)
+gave the same.
 
 | target | limit | result | from |
 | --- | --- | --- | --- |
-| setup, SS / TT / FF | met | +9.4 ps / +211.5 ps / +281.6 ps, worst on clk_core | sign-off run |
-| hold, every corner and mode | at least 5 ps (goal) | +8.0 ps at FF, +16.7 ps at TT, +29.3 ps at SS, func and shift | sign-off run, after `make eco` |
-| scan shift setup | met | +4,655.7 ps | sign-off run |
-| skew within each domain | at most 80 ps | 79.0 ps (scan_clk in shift; 77.4 ps clk_core) | `make clock-report` |
+| setup, SS / TT / FF | met | +9.1 ps / +183.6 ps / +266.9 ps, worst on clk_core (release 1.1: +9.4 / +211.5 / +281.6 ps) | sign-off run |
+| hold, every corner and mode | at least 5 ps (goal) | +8.1 ps at FF, +19.0 ps at TT, +31.3 ps at SS, func and shift | sign-off run |
+| scan shift setup | met | +4,650.8 ps | sign-off run |
+| skew within each domain | at most 80 ps | 79.0 ps (scan_clk in shift; 77.3 ps clk_core) | `make clock-report` |
 | skew at ratio paths | at most 80 ps | 21.1 ps | `make clock-report` |
-| insertion from the `clk_core` pin | 350 ps, 420 ps through a divider | 329.6 ps clk_core (mean 313.3 ps), 324.4 ps clk_half and clk_qtr at SS | `make clock-report` |
-| idle power | at most 15% of full load | 1.581 mW against 73.878 mW, 2.1% (TT); scenario, activity and power by part in `doc/integration.rst` | `make power` |
+| insertion from the `clk_core` pin | 350 ps, 420 ps through a divider | 329.3 ps clk_core (mean 313.1 ps), 324.2 ps clk_half and clk_qtr at SS | `make clock-report` |
+| idle power | at most 15% of full load | 1.410 mW against 72.366 mW, 1.9% (TT); scenario, activity and power by part in `doc/integration.rst` | `make power` |
+| idle standard-cell leakage at SS | at most 1.75 mW, 35% below release 1.1's 2.686 mW | 1.653 mW (1.115 mW at full load) | `make power` |
+| sign-off leakage of the standard cells (`leakage_power_mw` less the SRAMs' 1.031 mW, at TT) | at most 0.65 of release 1.1's 0.2764 mW (goal) | 0.1595 mW, 0.577 of release 1.1's; the whole figure 1.1907 mW, 0.911 of release 1.1's 1.3076 mW | sign-off goals |
+| sign-off power | at most 1% above release 1.1's 84.741 mW (goal) | 83.584 mW | sign-off goal |
 | flops behind clock gates | at least 90% | 98.2% (13.5% behind leaf gates) | `make design-shares` |
-| SLVT instances | at most 35% | 13.3% | `make design-shares` |
+| SLVT instances | at most 35% | 6.4% (LVT 11.6%, RVT 82.0%; release 1.1 13.3%, 20.3%, 66.4%) | `make design-shares` |
 | utilization and outline | 54% at synthesis, 2:3, die at most 30,260 um2 | 53.8% at synthesis, 64.0% routed; die 142.02 x 213.03 um (30,254.5 um2) and core 137.7 x 206.55 um, both 2:3 | `make design-shares`, sign-off goal |
 | scan shift, eight chains | every chain returns its pattern | 14,724 flops, 8 chains, pass | `make scan-shift` |
 | four-state reset simulation | no control output unknown | 0 unknown in six sequences | `make reset-sim` |
@@ -87,10 +112,25 @@ commit and gave the same figures. Where the ECO left a figure as it was, route-1
 | coverage | 90% of lines and branches | 100% and 100% | sign-off run |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; the three survivors proved unobservable (`make mutant-proofs`, run mutants-1) | sign-off run |
 | RTL comparison of the final netlist | proved | every point proved, 15,988 of 15,988 registers, none on random cycles | sign-off run |
-| timing views against the netlist | | every signal port at SS, TT and FF; largest difference +10.4 ps (hold at `smp_valid`, SS) | `make handoff-compare` |
+| timing views against the netlist | | every signal port at SS, TT and FF; largest difference +10.5 ps (hold at `smp_valid`, SS), 6.1 ps elsewhere | `make handoff-compare` |
 | cells at synthesis | about 50,000 planned, 150,000 allowed | 114,889 (133,410 routed) | sign-off run |
 
 ## Status
+
+Closed in release 1.2:
+
+- The idle standard cells leak 1.653 mW at SS, 38.5% below release 1.1's
+  2.686 mW and under the target of 1.75 mW, after 26,727 swaps between
+  threshold-voltage twins that leave placement, wires, clock tree and ports
+  as they were (run leak-1). Sign-off's `leakage_power_mw` holds the eight
+  SRAMs' 1.031 mW from their Liberty, which no swap can change, so its goal
+  bounds the standard cells' part (0.577 of release 1.1's); the whole figure
+  is 0.911 of release 1.1's and could not reach 0.65 even with no standard
+  cell left.
+- The reset sequence requires `s_axi_aresetn` at power-up, since the staged
+  ratio and the apply bit have no other reset and the first window applies
+  them; the ratio-code proof's bad input showed code 3 applied without it
+  (run ratio-1).
 
 Closed in release 1.1:
 
@@ -133,16 +173,30 @@ Closed in release 1.0:
 
 Open, with their reasons:
 
+- Release 1.2 has not yet been built by one `make signoff` of a clean
+  clone. Run leak-1 made and signed off its database in the main checkout
+  from route-16's databases.
+- That no copy of the ratio code without a reset holds code 3 where it is
+  used is proved for the framer's copies and, by k-induction, for the
+  engines under two rules of the frame stream (block spacing, drain before a
+  ratio change), which are checked only to 366 steps; `make ratio-proof`
+  therefore fails (run ratio-1).
+- The swap keeps every flop with less than 20 ps of hold at any corner at
+  its threshold voltage, a screen rather than each flop's own hold loss, so
+  some leakage of flops is left (0.127 mW at SS in LVT flops with 50 ps or
+  more of setup slack, run leak-1).
+
 - The skew within a domain is 79.0 ps against 80, since the registers that
   the clock-tree stage clocks early for setup are the earliest clock pins of
   their domain (241.7 ps against a mean of 313.3 ps at SS, run eco-1).
 - The SRAMs are the kit's placeholder macros with typical-only timing, so
   paths and power through them are estimates, and the GDS holds no SRAM
   layout.
-- The timing views are up to 10.4 ps optimistic at hold of `smp_valid` and
-  5.2 ps elsewhere, cannot carry the latency-free budgets of `rst_n`,
+- The timing views are up to 10.5 ps optimistic at hold of `smp_valid` and
+  6.1 ps elsewhere, cannot carry the latency-free budgets of `rst_n`,
   `s_axi_aresetn`, `scan_in` and `scan_out`, and exist for functional mode
-  only (`doc/integration.rst`; runs handoff-2 and route-14).
+  only (`doc/integration.rst`; run leak-1, and runs handoff-2 and route-14
+  before the swap).
 - The mutant proofs rest on the interface's `div_sync` timing and cover
   functional mode at N = 48 only.
 - CI places without the floorplan's setup repair and without timing- or
@@ -165,7 +219,7 @@ Open, with their reasons:
 | `doc/design_review.rst` | failing cases found in the plan, their fixes and covering tests |
 | `doc/accuracy.rst` | error of the fixed-point design against a double-precision resampler |
 | `doc/integration.rst` | hand-off views and how to load them, timing views, clocks and resets, pin order, power with its activity, what a parent closes |
-| `formal/README.rst` | the proofs of the mutant check's survivors |
+| `formal/README.rst` | the proofs of the mutant check's survivors and of the ratio codes from power-up |
 | `runs/` | table of flow runs and a record of each run that decided something |
 
 ## Tools
@@ -202,29 +256,34 @@ timing repair at placement (run ci-6).
 `make signoff` builds the whole flow from the committed files to GDS, with an
 ECO stage after the final report (`make eco`: cells on the last setup misses
 at SS become their SLVT twins, and every endpoint under 8 ps of hold at any
-corner and mode gets buffers on the routed database, run hold-1), and runs
-`signoff run signoff/rsmp.toml --release` (every check, both modes, nothing
-may be pending) on that database, release 1.0's. Beside that run it
-synthesizes the RTL with the patch in `eco/` (`make carry-synth`, flow variant
-`carry`). It then applies release 1.1's ECO to release 1.0's database
-(`make eco-carry`, run eco-1), runs
-`signoff run signoff/rsmp_carry.toml --release` on the result, shows the
-ECO's guard failing on a renamed register (`make eco-carry-bad`), and runs
-the project's own measurements, each also on a bad input that it must
-reject, and `make handoff` and `make handoff-compare` on the ECO's database.
-Release 1.0's part took 157 minutes at 12 threads from a clean clone (run
-route-14), with a peak of 18.4 GB in detailed routing and 19.5 GB in the
-hold ECO's incremental routing; the ECO took 14 minutes and 18.3 GB (run
-eco-1). The whole of `make signoff`, release 1.0's part, the ECO, both
-sign-off runs, the own scripts and the hand-off, took 260 minutes at 12
-threads from a clean clone of the release 1.1 commit (run route-16). A miss
-would stand in `signoff/pending` with its figure; the list is empty.
+corner and mode gets buffers on the routed database, run hold-1), which gives
+release 1.0's database. Beside that flow it synthesizes the RTL with the patch
+in `eco/` (`make carry-synth`, flow variant `carry`), and then applies release
+1.1's ECO to release 1.0's database (`make eco-carry`, run eco-1). It stops
+unless both databases have the SHA-1 of run route-16's. It then extracts
+sign-off's parasitics of release 1.1's database (`make leak-parasitics`),
+applies release 1.2's swap (`make eco-leak`, flow variant `leak`, run leak-1),
+runs `signoff run signoff/rsmp_leak.toml --release` (every check, both modes,
+nothing may be pending) on the result, shows the swap's check failing on a
+forced bad swap (`make eco-leak-bad`), and runs the project's own
+measurements, each also on a bad input that it must reject, and `make
+handoff` and `make handoff-compare` on release 1.2's database. The release
+runs of releases 1.0 and 1.1 are `make signoff-base` and `make
+signoff-carry`, and the guard of release 1.1's ECO is shown failing by `make
+eco-carry-bad`. Release 1.0's part took 157 minutes at 12 threads from a clean
+clone (run route-14), with a peak of 18.4 GB in detailed routing and 19.5 GB
+in the hold ECO's incremental routing; release 1.1's ECO took 14 minutes and
+18.3 GB (run eco-1), and release 1.2's swap 48 minutes (run leak-1). The
+whole of `make signoff` as it stood for release 1.1 took 260 minutes at 12
+threads from a clean clone (run route-16); release 1.2's has not yet run from
+a clean clone. A miss would stand in `signoff/pending` with its figure; the
+list is empty.
 
 | target | what it measures |
 | --- | --- |
 | `make clock-report` | skew within each domain and at the ratio paths, insertion from the `clk_core` pin, at SS, TT and FF in both modes |
-| `make power` | idle and full-load power at TT with SS leakage, the scenario, window, annotation and toggle rates, activity from a gate-level simulation of the workload |
-| `make design-shares` | flops behind clock gates, SLVT share, utilization and outline |
+| `make power` | idle and full-load power at TT with SS leakage, the target for the idle leakage at SS (`POWER_LEAKAGE_LIMIT`, 1.75 mW), the scenario, window, annotation and toggle rates, activity from a gate-level simulation of the workload; `make power-leakage-bad` shows the leakage target rejecting release 1.1's database |
+| `make design-shares` | flops behind clock gates, SLVT, LVT and RVT shares, utilization and outline |
 | `make scan-shift` | a pattern shifted through all eight chains of the netlist |
 | `make reset-sim` | a four-state Icarus simulation from power-up, no control output unknown after reset |
 
@@ -241,14 +300,22 @@ the comparison rejects views with a port's arcs removed (run handoff-2).
 `make mutant-proofs` proves the mutant check's three survivors
 indistinguishable from the design (SBY and EQY, about 7 minutes at four
 threads), and `make mutant-proofs-bad` shows each proof failing on a bad input
-(run mutants-1).
+(run mutants-1). `make ratio-proof` checks that no copy of the ratio code holds
+the refused code 3 where it is used, from the power-up reset on; it fails,
+since two rules of the block schedule that its engine proof assumes are
+checked only to a bound, and `make ratio-proof-bad` shows each of its four
+bad inputs ending with a counterexample (run ratio-1; the proof takes 35
+minutes at four threads, most of it the time-out of the undecided part).
 
 Other targets: `make model` (vectors and accuracy), `make bench` (the twelve
 testbench runs), `make bench-36` (the same at `BLOCK_POINTS` 36), `make synth`,
 `make place`, `make cts`, `make route`, `make block-points` (first synthesis
 at both block sizes), `make picture STAGE=...`, `make carry-pictures` (the
-area of release 1.1's ECO before and after), `make restitch` (the one-off
-re-stitch of run route-1's database).
+area of release 1.1's ECO before and after), `make vt-picture` (the die with
+cells coloured by threshold voltage, `DESIGN_ODB`, `OUT` and `TITLE` choose
+the database, the file and its title; `make vt-picture-bad` shows it failing
+on a die without logic cells and on a cell of no known threshold voltage),
+`make restitch` (the one-off re-stitch of run route-1's database).
 
 ## RTL freeze
 
