@@ -32,3 +32,17 @@ ci-11: the same on commit 57a7a55
 CI ran the same way on a clean clone of commit 57a7a55, which adds only run
 records and README wording to d03759f, and passed (``ci: 7 passed,
 0 failed``) in 16 min 2 s.
+
+ci-12: the same on commit c6d8a39
+---------------------------------
+
+CI ran the same way on a clean clone of commit c6d8a39, which adds release
+1.2's swap, its configuration and targets that CI does not run, with no other
+run on the machine, and passed (``ci: 7 passed, 0 failed``) in 18 min 41 s.
+Of that, synthesis took 8 min 2 s, floorplan and placement 6 min 43 s and the
+early sign-off run 2 min 51 s, while the function checks ran beside
+synthesis (the mutant check 466 s). The checks are those of ci-11, and every
+step took 10 to 30% longer than there (synthesis 8 min 2 s against 7 min 5 s,
+global placement 88 s against 71 s, the early run 171 s against 144 s, the
+mutant check 466 s against 439 s), so the machine ran slower as a whole; why
+was not traced. The margin to the 20 minutes aimed at is now 1 min 19 s.

@@ -127,6 +127,9 @@ Closed in release 1.2:
   bounds the standard cells' part (0.577 of release 1.1's); the whole figure
   is 0.911 of release 1.1's and could not reach 0.65 even with no standard
   cell left.
+- The locked files now hold the testbench, its cases and `design.json`,
+  each equal to the project's; `signoff run ... --only lock` passes, and the
+  release run of run leak-1 passed its lock check.
 - The reset sequence requires `s_axi_aresetn` at power-up, since the staged
   ratio and the apply bit have no other reset and the first window applies
   them; the ratio-code proof's bad input showed code 3 applied without it
@@ -199,6 +202,9 @@ Open, with their reasons:
   before the swap).
 - The mutant proofs rest on the interface's `div_sync` timing and cover
   functional mode at N = 48 only.
+- CI took 18 minutes 41 seconds in run ci-12, 1 min 19 s inside the 20
+  minutes aimed at, with every step slower than in ci-11 for a reason that
+  was not traced.
 - CI places without the floorplan's setup repair and without timing- or
   routability-driven global placement, so a change that breaks only those
   steps, or timing itself, shows first in `make signoff`, not in CI.
@@ -226,12 +232,14 @@ Open, with their reasons:
 
 The project needs the tools installed on the chip machine: Yosys (with
 `read_slang`), Verilator, Icarus Verilog, OpenROAD-flow-scripts in `$FLOW_HOME`
-with its ASAP7 platform, KLayout, Python 3 with NumPy, GNU `patch`, and
-`signoff`, the
+with its ASAP7 platform, KLayout, Python 3 with NumPy, GNU `patch`,
+SymbiYosys and EQY with Yices and Z3 for the proofs, and `signoff`, the
 sign-off command. `signoff` is the project's sign-off: only its `SIGNOFF PASS`
 counts as signed off. The project's own scripts measure only what it does not:
-skew and insertion delay, idle power, clock-gate and SLVT shares, utilization
-and outline, the scan shift and the four-state reset simulation.
+skew and insertion delay, idle power and leakage, clock-gate and
+threshold-voltage shares, utilization and outline, the scan shift and the
+four-state reset simulation. The leakage swap's own check (`make eco-leak`)
+guards the stage before sign-off runs.
 
 ## Test command
 
@@ -248,10 +256,13 @@ repairing setup, `RSMP_PLACE_REPAIR=0`) and without timing- or
 routability-driven global placement, since it judges constraints, the
 floorplan, the scan chains and legality rather than timing. `.ci/run` calls
 it with 12 threads. From a clean clone with an empty HOME it passed in
+18 minutes 41 seconds on c6d8a39, which adds release 1.2's stage (run ci-12),
 16 minutes 40 seconds on the release 1.1 commit (run ci-10; 12 minutes 21
 seconds on 5e0455a, run ci-8) and 13 minutes 6 seconds on release 1.0's (run
-ci-7), against 22 minutes 37 seconds with the
-timing repair at placement (run ci-6).
+ci-7), against 22 minutes 37 seconds with the timing repair at placement (run
+ci-6). What CI runs did not change from ci-10 to ci-12; every step of ci-12
+took 10 to 30% longer than in ci-11, which was not traced, and the margin to
+20 minutes is 1 min 19 s.
 
 `make signoff` builds the whole flow from the committed files to GDS, with an
 ECO stage after the final report (`make eco`: cells on the last setup misses
