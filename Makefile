@@ -18,7 +18,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_H
 
 PHONY_OWN := design-shares design-shares-bad reset-sim reset-sim-bad clock-report clock-report-bad scan-shift scan-shift-bad power power-bad \
   power-leakage-bad
-.PHONY: $(PHONY_OWN) carry-synth eco-carry eco-carry-bad signoff-base signoff-carry leak-parasitics eco-leak eco-leak-bad vt-picture vt-picture-bad carry-pictures mutant-proofs mutant-proofs-bad ratio-proof ratio-proof-bad restitch picture eco ci ci-function ci-layout model-check bench-36 signoff-function all synth floorplan place cts route timing block-points early check-floorplan check-floorplan-bad \
+.PHONY: $(PHONY_OWN) carry-synth eco-carry eco-carry-bad signoff-base signoff-carry leak-parasitics eco-leak eco-leak-bad leak-signoff vt-picture vt-picture-bad carry-pictures mutant-proofs mutant-proofs-bad ratio-proof ratio-proof-bad restitch picture eco ci ci-function ci-layout model-check bench-36 signoff-function all synth floorplan place cts route timing block-points early check-floorplan check-floorplan-bad \
   signoff model bench clean handoff handoff-compare
 
 all: place
@@ -78,8 +78,6 @@ check-floorplan-bad:
 # target fails if any did. The release runs of releases 1.0 and 1.1 are signoff-base and signoff-carry.
 RELEASE_1_0_SHA1 := 67e76f6b6e7b075ce9b4471a7da46661bc371a2e
 RELEASE_1_1_SHA1 := 934b6f333afc43d17172b38f16479b746efe1e9e
-OWN_CHECKS := design-shares clock-report reset-sim scan-shift power
-OWN_BAD_CHECKS := design-shares-bad clock-report-bad reset-sim-bad scan-shift-bad power-bad power-leakage-bad
 signoff:
 	mkdir -p $(CARRY_HOME)
 	$(MAKE) --no-print-directory carry-synth > $(CARRY_HOME)/carry-synth.log 2>&1 & synth=$$!; \
@@ -90,12 +88,32 @@ signoff:
 	echo "$(RELEASE_1_1_SHA1)  $(CARRY_RESULTS)/6_final.odb" | sha1sum -c
 	$(MAKE) leak-parasitics
 	$(MAKE) eco-leak
-	failed=""; \
-	signoff run signoff/rsmp_leak.toml --release -j $(NUM_CORES) || failed="$$failed signoff-leak"; \
-	for check in eco-leak-bad $(OWN_CHECKS) $(OWN_BAD_CHECKS) handoff handoff-compare; do \
-	  $(MAKE) --no-print-directory $$check $(LEAK_FINAL) || failed="$$failed $$check"; \
+	$(MAKE) leak-signoff
+
+# Release 1.2's release run beside the swap check's bad input, the own measurements with their bad inputs and the
+# hand-off, in three streams of their own; power comes before the targets that read its activity. Each target's
+# output is kept in the streams folder and shown at the end.
+LEAK_STREAMS := power,power-leakage-bad,handoff,handoff-compare clock-report,clock-report-bad,eco-leak-bad \
+  design-shares,design-shares-bad,scan-shift,scan-shift-bad,reset-sim,reset-sim-bad,power-bad,vt-picture-bad
+LEAK_SIGNOFF_CORES := 8
+leak-signoff:
+	test -n "$(LEAK_HOME)" && rm -rf $(LEAK_HOME)/streams && mkdir -p $(LEAK_HOME)/streams
+	signoff run signoff/rsmp_leak.toml --release -j $(LEAK_SIGNOFF_CORES) > $(LEAK_HOME)/streams/signoff-leak.log 2>&1 & \
+	  release=$$!; jobs=""; \
+	for stream in $(LEAK_STREAMS); do \
+	  ( for check in $$(echo $$stream | tr , ' '); do \
+	      $(MAKE) --no-print-directory $$check $(LEAK_FINAL) > $(LEAK_HOME)/streams/$$check.log 2>&1 || \
+	        echo $$check >> $(LEAK_HOME)/streams/failed; \
+	    done ) & jobs="$$jobs $$!"; \
 	done; \
-	echo "make signoff: failed:$${failed:- none}"; test -z "$$failed"
+	for job in $$jobs; do wait $$job; done; \
+	wait $$release || echo signoff-leak >> $(LEAK_HOME)/streams/failed; \
+	for stream in $(LEAK_STREAMS); do \
+	  for check in $$(echo $$stream | tr , ' '); do echo "== $$check"; cat $(LEAK_HOME)/streams/$$check.log; done; \
+	done; \
+	echo "== signoff-leak"; cat $(LEAK_HOME)/streams/signoff-leak.log; \
+	failed=$$(cat $(LEAK_HOME)/streams/failed 2>/dev/null | tr '\n' ' '); \
+	echo "make signoff: failed: $${failed:-none}"; test -z "$$failed"
 
 # release runs of releases 1.0 and 1.1 on their databases
 signoff-base:

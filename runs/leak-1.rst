@@ -228,6 +228,17 @@ The unit-coloured picture of the new database, ``leak-1.png``
 (``make picture STAGE=6_final`` with its results), is the same file byte for
 byte as ``eco-1.png``, since no cell moved.
 
+``make leak-signoff``
+---------------------
+
+``make signoff`` ends with ``make leak-signoff``, which runs the release run
+beside three streams of the own scripts, their bad inputs, the swap check's
+bad input and the hand-off, as they were run by hand above. It ran once more
+on this database in the main checkout and ended ``SIGNOFF PASS rsmp_leak: 30
+passed`` and ``make signoff: failed: none`` in 28 min 5 s, with the same
+figures. The power simulation's build was reused there (compile 0.0 s
+against 638 s), so from a clean clone the target takes about 11 minutes more.
+
 Not run or not checked
 ----------------------
 

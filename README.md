@@ -274,20 +274,23 @@ in `eco/` (`make carry-synth`, flow variant `carry`), and then applies release
 unless both databases have the SHA-1 of run route-16's. It then extracts
 sign-off's parasitics of release 1.1's database (`make leak-parasitics`),
 applies release 1.2's swap (`make eco-leak`, flow variant `leak`, run leak-1),
-runs `signoff run signoff/rsmp_leak.toml --release` (every check, both modes,
-nothing may be pending) on the result, shows the swap's check failing on a
-forced bad swap (`make eco-leak-bad`), and runs the project's own
-measurements, each also on a bad input that it must reject, and `make
-handoff` and `make handoff-compare` on release 1.2's database. The release
+and then runs `make leak-signoff` on release 1.2's database:
+`signoff run signoff/rsmp_leak.toml --release` (every check, both modes,
+nothing may be pending) beside three streams of the swap check's bad input
+(`make eco-leak-bad`, a forced bad swap), the project's own measurements,
+each also on a bad input that it must reject, and `make handoff` and `make
+handoff-compare`. The release
 runs of releases 1.0 and 1.1 are `make signoff-base` and `make
 signoff-carry`, and the guard of release 1.1's ECO is shown failing by `make
 eco-carry-bad`. Release 1.0's part took 157 minutes at 12 threads from a clean
 clone (run route-14), with a peak of 18.4 GB in detailed routing and 19.5 GB
 in the hold ECO's incremental routing; release 1.1's ECO took 14 minutes and
-18.3 GB (run eco-1), and release 1.2's swap 48 minutes (run leak-1). The
-whole of `make signoff` as it stood for release 1.1 took 260 minutes at 12
-threads from a clean clone (run route-16); release 1.2's has not yet run from
-a clean clone. A miss would stand in `signoff/pending` with its figure; the
+18.3 GB (run eco-1), release 1.2's swap 49 minutes and `make leak-signoff`
+28 minutes in the main checkout, where the power simulation's build was
+reused (run leak-1; its compile takes about 11 minutes). The whole of `make
+signoff` as it stood for release 1.1 took 260 minutes at 12 threads from a
+clean clone (run route-16); release 1.2's has not yet run from a clean clone,
+and about 240 minutes are expected from these parts. A miss would stand in `signoff/pending` with its figure; the
 list is empty.
 
 | target | what it measures |
