@@ -290,7 +290,7 @@ in the hold ECO's incremental routing; release 1.1's ECO took 14 minutes and
 reused (run leak-1; its compile takes about 11 minutes). The whole of `make
 signoff` as it stood for release 1.1 took 260 minutes at 12 threads from a
 clean clone (run route-16); release 1.2's has not yet run from a clean clone,
-and about 240 minutes are expected from these parts. A miss would stand in `signoff/pending` with its figure; the
+and about 260 minutes are expected from these parts. A miss would stand in `signoff/pending` with its figure; the
 list is empty.
 
 | target | what it measures |
