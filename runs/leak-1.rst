@@ -60,8 +60,8 @@ The 26,727 swaps are 9,887 logic cells and 7,684 flops from LVT to RVT,
 flops from SLVT to RVT. Worst setup at SS fell by 0.29 ps, within the 0.5 ps
 allowed. No swapped cell lies on the worst path: the bulk swap's changed
 input capacitances slowed it to +9.194 ps after step 3, and the moves took
-another 0.09 ps through side loads, in steps of at most the 0.01 ps that the
-driver rule allows.
+another 0.09 ps through side loads; the driver rule lets one move take at
+most 0.01 ps from a driver under the guard.
 
 An earlier run of the same stage treated only the clock gates, the cells of
 the clock block and the cells that drive a clock as the clock network. It
