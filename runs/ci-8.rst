@@ -46,3 +46,11 @@ step took 10 to 30% longer than there (synthesis 8 min 2 s against 7 min 5 s,
 global placement 88 s against 71 s, the early run 171 s against 144 s, the
 mutant check 466 s against 439 s), so the machine ran slower as a whole; why
 was not traced. The margin to the 20 minutes aimed at is now 1 min 19 s.
+
+ci-13: the same on commit f40ab1d
+---------------------------------
+
+After ``make signoff`` gained ``make leak-signoff``, CI ran the same way on a
+clean clone of commit f40ab1d, with no other run on the machine, and passed
+(``ci: 7 passed, 0 failed``) in 17 min 47 s (synthesis 7 min 38 s, global
+placement 86 s, the early run 171 s, the mutant check 436 s).

@@ -202,9 +202,9 @@ Open, with their reasons:
   before the swap).
 - The mutant proofs rest on the interface's `div_sync` timing and cover
   functional mode at N = 48 only.
-- CI took 18 minutes 41 seconds in run ci-12, 1 min 19 s inside the 20
-  minutes aimed at, with every step slower than in ci-11 for a reason that
-  was not traced.
+- CI took 18 minutes 41 seconds in run ci-12 and 17 minutes 47 seconds in
+  run ci-13, 1 to 2 minutes inside the 20 minutes aimed at, with every step
+  slower than in ci-11 for a reason that was not traced.
 - CI places without the floorplan's setup repair and without timing- or
   routability-driven global placement, so a change that breaks only those
   steps, or timing itself, shows first in `make signoff`, not in CI.
@@ -256,13 +256,14 @@ repairing setup, `RSMP_PLACE_REPAIR=0`) and without timing- or
 routability-driven global placement, since it judges constraints, the
 floorplan, the scan chains and legality rather than timing. `.ci/run` calls
 it with 12 threads. From a clean clone with an empty HOME it passed in
-18 minutes 41 seconds on c6d8a39, which adds release 1.2's stage (run ci-12),
+17 minutes 47 seconds on f40ab1d (run ci-13) and 18 minutes 41 seconds on
+c6d8a39, which adds release 1.2's stage (run ci-12),
 16 minutes 40 seconds on the release 1.1 commit (run ci-10; 12 minutes 21
 seconds on 5e0455a, run ci-8) and 13 minutes 6 seconds on release 1.0's (run
 ci-7), against 22 minutes 37 seconds with the timing repair at placement (run
 ci-6). What CI runs did not change from ci-10 to ci-12; every step of ci-12
 took 10 to 30% longer than in ci-11, which was not traced, and the margin to
-20 minutes is 1 min 19 s.
+20 minutes was 1 min 19 s there and 2 min 13 s in ci-13.
 
 `make signoff` builds the whole flow from the committed files to GDS, with an
 ECO stage after the final report (`make eco`: cells on the last setup misses
