@@ -12,7 +12,10 @@ made again. The policy is in the specification, section "Power".
 
 Run leak-1 ran ``make eco-leak NUM_CORES=8`` in the main checkout on
 release 1.1's database (route-16's SHA-1), timed with sign-off's SS
-parasitics of it (``make leak-parasitics``, 9 min). The swap session used
+parasitics of it. Those were extracted by hand with the command of ``make
+leak-parasitics`` (``signoff run signoff/rsmp_carry.toml --only parasitics``,
+9 min) into another folder and moved to the target's folder; the SPEF equals
+route-16's sign-off SPEF apart from its date line. The swap session used
 eight threads. The stage took 49 min 14 s: hold scans 2 min, swap 37 min 16
 s, the six checks 3 min, final report and GDS 7 min.
 
@@ -63,12 +66,18 @@ input capacitances slowed it to +9.194 ps after step 3, and the moves took
 another 0.09 ps through side loads; the driver rule lets one move take at
 most 0.01 ps from a driver under the guard.
 
-An earlier run of the same stage treated only the clock gates, the cells of
+Before the make target existed, the swap step ran once by hand on the same
+database with the same inputs and eight threads. It swapped 26,764 cells,
+and the first run of ``make eco-leak`` gave the same swap list line for line,
+so the stage repeats exactly at a fixed thread count. That first run of the
+target treated only the clock gates, the cells of
 the clock block and the cells that drive a clock as the clock network. It
 swapped 26,764 cells with the same leakage figures, among them the divider's
 flops ``div_count[1]`` and ``div_terminal`` and 35 cells in the fan-in of the
 root cluster. The check now counts those as the clock network, and on that
-database it fails with 37 such cells; leak-1 is the run after the fix.
+database it fails with 37 such cells; leak-1 is the run after the fix. The
+own scripts and a sign-off run started on that first database were stopped
+when this was found, and none of their figures is used.
 
 ``make eco-leak-bad`` forces a clock-tree buffer (``clkearly_1``) and a cell
 of the worst path (``_140599_``) to other twins. The check fails on both,
@@ -85,7 +94,10 @@ Results against release 1.1
 
 Release 1.1's figures are from runs eco-1 and route-16 (equal databases),
 its SS leakage from run power-2, and its threshold mix from the check of
-this stage run on its database. Release 1.2's are from this run: the stage's
+this stage run on its database. Its leakage at TT (0.267 and 0.389 mW) was
+read in this run by ``scripts/power.py`` on route-16's database with
+route-16's activity files, which gave 2.686 and 1.855 mW at SS, as power-2
+did. Release 1.2's are from this run: the stage's
 own lines, ``signoff run signoff/rsmp_leak.toml`` and the own scripts on
 the new database. Leakage in the timer's default states is the check's; the
 idle and full figures are ``make power``'s, with the activity of the
@@ -242,6 +254,10 @@ against 638 s), so from a clean clone the target takes about 11 minutes more.
 
 Not run or not checked
 ----------------------
+
+- This run worked in the main checkout on a working tree that was then
+  committed as c6d8a39; ``make leak-signoff`` ran on the tree committed as
+  b3e24cd. Later commits change only records and the README.
 
 - The committed ``flow/eco_leak.tcl`` differs from the one this run used only
   in its opening comment and in stopping when no hold lists are given (the
