@@ -444,8 +444,8 @@ mutant-proofs:
 mutant-proofs-bad:
 	$(PYTHON) formal/mutant_proofs.py --bad --build $(WORK_HOME)/formal-bad
 
-# ratio codes are never 3 where they are used, from the power-up reset on; the block schedule that the engines'
-# proof assumes is not decided, so this target fails (run ratio-1)
+# ratio codes are never 3 where they are used, from the power-up reset on, with the block schedule that the
+# engines' proof assumes proved on the framer side (runs ratio-1 and ratio-2)
 ratio-proof:
 	$(PYTHON) formal/ratio_code.py --proof --build $(WORK_HOME)/ratio-code
 

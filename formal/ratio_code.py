@@ -29,6 +29,7 @@ BAD = [
     ("ramp block ratio loaded late", "ramp_late_ratio.patch", "engines_bad", "FAIL"),
     ("forward read pointer without reset", "fft_read_pointer.patch", "engines_bad", "FAIL"),
     ("s_axi_aresetn high at power-up", None, "axi_reset_free", "FAIL"),
+    ("framer takes a new ratio without a drain", "framer_ratio_no_drain.patch", "frame_schedule", "FAIL"),
 ]
 
 FILES = ["ratio_code.sby", "ratio_code.f", "ratio_code.sv", "step_past.v"]
@@ -97,11 +98,16 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "ratio_code"))
     parser.add_argument("--bad", action="store_true", help="run only the bad inputs, each of which must fail")
     parser.add_argument("--proof", action="store_true", help="run only the proof and its covers")
+    parser.add_argument("--task", action="append", help="run only the checks of this SBY task, can be repeated")
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--timeout", type=int, default=2100)
+    parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
     checks = BAD if args.bad else PROOFS if args.proof else PROOFS + BAD
+    if args.task:
+        checks = [entry for entry in checks if entry[2] in args.task]
+        if not checks:
+            sys.exit(f"ratio_code: no check runs task {', '.join(args.task)}")
     build = os.path.abspath(args.build)
     if os.path.exists(build):
         shutil.rmtree(build)

@@ -257,6 +257,119 @@ module ratio_code_frame #(
 `endif
   end
 
+`ifdef SCHEDULE
+  // clk_core edges since power-up
+  logic [4:0] root_edges = '0;
+
+  always_ff @(posedge clk_core) begin
+    if (root_edges != '1)
+      root_edges <= root_edges + 5'd1;
+  end
+
+  // power-up reset
+  always_comb begin
+    if (!first && clk_core)
+      assert (!clk_before && !qtr_before && !gated_before);
+    if (root_edges == '0)
+      assert (!released && held_qtr_edges <= 4'd1 && gated_edges == '0 && low_root_edges == '0 &&
+              since_strobe == 3'd7 && !strobe_seen && !frame_open && !any_block && !idle_seen);
+    if (root_edges != '1)
+      assert (gated_edges <= 8'(root_edges));
+
+    // clk_qtr edges come at most once in four clk_core edges, after up to two from the power-up state
+    if (!released && root_edges != '1)
+      assert (7'(held_qtr_edges) * 7'd4 + 7'(dut.u_clocks.count_q) <= 7'(root_edges) + 7'd10);
+
+    // rst_n spans 8 clk_qtr edges at power-up, so it cannot rise before clk_core edge 18
+    if (released)
+      assert (root_edges >= 5'd18);
+    if (!released && root_edges >= 5'd2)
+      assert (!dut.root_reset_n && !dut.u_clocks.u_sync_root.reset_hold);
+    if (!released && root_edges >= 5'd3)
+      assert (!dut.u_framer.running && !dut.u_framer.opening && !dut.u_framer.cfg_take && !dut.u_framer.in_window &&
+              !dut.u_framer.receiving && !dut.u_framer.reading && !dut.u_framer.fetch_valid &&
+              !dut.u_framer.frame_valid && !dut.u_framer.idle_before && !dut.u_framer.drained &&
+              dut.u_framer.applied_ratio_q == RATIO_4_3);
+    if (!released && root_edges >= 5'd10)
+      assert (dut.u_clocks.core_enable_q);
+    if (!released && root_edges >= 5'd14)
+      assert (idle_seen && !any_block && !frame_open);
+
+    // the framer's quarter count follows the divider, except in the four cycles after a strobe, which fall inside rst_n
+    if (low_root_edges >= 3'd1)
+      assert (!dut.u_clocks.u_sync_root.reset_hold);
+    if (low_root_edges >= 3'd2)
+      assert (!dut.root_reset_n);
+    if (since_strobe <= 3'd3)
+      assert (!rst_n && !dut.root_reset_n && !dut.u_clocks.u_sync_root.reset_hold);
+    if (root_edges != '0)
+      assert (dut.u_framer.quarter == dut.u_clocks.count_q || 5'(dut.u_clocks.count_q) + 5'd1 >= root_edges ||
+              (since_strobe <= 3'd3 && dut.u_clocks.count_q == since_strobe[1:0]));
+  end
+
+  // block schedule
+  logic [5:0] slot_now;
+  logic [5:0] last_slot;
+
+  assign slot_now = dut.u_framer.slot_last + 6'd1;
+  assign last_slot = 6'(slot_cycles(last_ratio));
+
+  always_comb begin
+    if (released) begin
+      // slot sequencer against the divider
+      if (dut.root_reset_n)
+        assert (dut.u_framer.quarter == dut.u_clocks.count_q);
+      if (dut.u_framer.opening || dut.u_framer.cfg_take)
+        assert (dut.u_clocks.count_q == 2'd3);
+      if (dut.u_framer.running) begin
+        assert (dut.u_framer.phase[1:0] == dut.u_clocks.count_q);
+        assert (dut.u_framer.phase <= dut.u_framer.slot_last);
+        assert (slot_now == 6'(slot_cycles(dut.u_framer.applied_ratio_q)));
+        assert (dut.u_framer.decide_phase == ((slot_now == 6'd24) ? 6'd22 : 6'd6));
+        if (dut.u_framer.in_window)
+          assert (7'(dut.u_framer.window_word) + 7'(slot_now) == 7'(dut.u_framer.phase) + 7'd24);
+        else
+          assert (slot_now == 6'd32 && dut.u_framer.phase < 6'd8);
+        if (dut.u_framer.reading)
+          assert (6'(dut.u_framer.read_word) == dut.u_framer.phase);
+        if (dut.u_framer.cfg_take)
+          assert (dut.cfg_ratio == dut.u_framer.applied_ratio_q);
+      end
+
+      // the gate stays open while a block is in the framer, and closes only after the monitor saw the engines idle
+      if (dut.u_framer.receiving && dut.u_framer.window_word >= 5'd5)
+        assert (dut.u_clocks.core_enable_q);
+      if (dut.u_framer.reading || dut.u_framer.fetch_valid || dut.u_framer.frame_valid) begin
+        assert (dut.u_clocks.core_enable_q);
+        assert (dut.u_framer.frame_ratio == dut.u_framer.applied_ratio_q);
+      end
+      if (!dut.u_clocks.core_enable_q || dut.u_framer.idle_before || dut.u_framer.drained)
+        assert (idle_seen);
+      if (dut.u_framer.opening && !dut.u_framer.running)
+        assert (idle_seen);
+
+      // the monitor's view of the frame stream
+      assert (frame_open == (dut.u_framer.frame_valid && !dut.u_framer.frame_first));
+      if (frame_open)
+        assert (!idle_seen && since_first == 6'(dut.u_framer.frame_index) && last_ratio == dut.u_framer.frame_ratio);
+      if (!idle_seen)
+        assert (any_block && last_ratio == dut.u_framer.applied_ratio_q);
+
+      // Gated edges since the last first word, against the position of the next block. A first word leaves the
+      // framer at phase 2 of a slot, 27 cycles after its window opens.
+      if (!idle_seen) begin
+        if (dut.u_framer.running)
+          assert (7'(since_first) + 7'd2 >= 7'(dut.u_framer.phase) +
+                  ((dut.u_framer.phase < 6'd3) ? 7'(slot_now) : 7'd0));
+        if (dut.u_framer.in_window)
+          assert (7'(since_first) + 7'd26 >= 7'(last_slot) + 7'(dut.u_framer.window_word));
+        if (dut.u_framer.reading && dut.u_framer.read_word <= 5'd2)
+          assert (7'(since_first) + 7'd2 >= 7'(last_slot) + 7'(dut.u_framer.read_word));
+      end
+    end
+  end
+`endif
+
   // reachable: a block enters the forward engine after the power-up reset
   always_comb begin
     cover (clean && frame_valid && frame_first);

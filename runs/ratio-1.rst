@@ -51,7 +51,7 @@ reset, comes only after the engines were idle. Those rules were found true to
 366 steps (183 clk_core cycles from power-up) by ``abc bmc3`` only, which is a
 bounded result. A k-induction attempt lacked an invariant that ties the last
 block's ratio to ``applied_ratio_q`` and to the clock gate's state. The point
-stays on the README's open list.
+stayed on the README's open list until run ratio-2 proved the two rules.
 
 Each bad input ended with a counterexample (``ratio_code: PASS 4 of 4 as
 expected``):

@@ -578,7 +578,7 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - ci-5.rst
 
 Testbench runs are recorded in bench-1 to bench-4; the proof of the ratio
-codes from power-up in ratio-1; the RTL freeze in rtl-freeze; the hand-off views of route-12 in handoff-1 and handoff-2, and its
+codes from power-up in ratio-1 and ratio-2; the RTL freeze in rtl-freeze; the hand-off views of route-12 in handoff-1 and handoff-2, and its
 power with the activity behind it in power-2.
 
 clk_half, clk_qtr and scan_clk have positive slack in every placed run (at

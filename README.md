@@ -117,6 +117,15 @@ gave the same.
 
 ## Status
 
+Closed since release 1.2:
+
+- No copy of the ratio code without a reset holds code 3 where it is used,
+  from the power-up reset on. The block schedule that the engines' proof
+  assumes (block spacing, drain before a ratio change), checked only to 366
+  steps in run ratio-1, is proved by `abc pdr` with 34 invariants of the
+  framer, the divider and the clock gate, and `make ratio-proof` passes
+  (run ratio-2).
+
 Closed in release 1.2:
 
 - The idle standard cells leak 1.653 mW at SS, 38.5% below release 1.1's
@@ -179,11 +188,6 @@ Open, with their reasons:
 - Release 1.2 has not yet been built by one `make signoff` of a clean
   clone. Run leak-1 made and signed off its database in the main checkout
   from route-16's databases.
-- That no copy of the ratio code without a reset holds code 3 where it is
-  used is proved for the framer's copies and, by k-induction, for the
-  engines under two rules of the frame stream (block spacing, drain before a
-  ratio change), which are checked only to 366 steps; `make ratio-proof`
-  therefore fails (run ratio-1).
 - The swap keeps every flop with less than 20 ps of hold at any corner at
   its threshold voltage, a screen rather than each flop's own hold loss, so
   some leakage of flops is left (0.127 mW at SS in LVT flops with 50 ps or
@@ -201,7 +205,9 @@ Open, with their reasons:
   only (`doc/integration.rst`; run leak-1, and runs handoff-2 and route-14
   before the swap).
 - The mutant proofs rest on the interface's `div_sync` timing and cover
-  functional mode at N = 48 only.
+  functional mode at N = 48 only. The ratio-code proof covers the same, takes
+  its list of the code's uses from reading the RTL, and joins its framer and
+  engine models by an argument rather than by a tool (run ratio-2).
 - CI took 18 minutes 41 seconds in run ci-12 and 17 minutes 47 seconds in
   run ci-13, 1 to 2 minutes inside the 20 minutes aimed at, with every step
   slower than in ci-11 for a reason that was not traced.
@@ -316,11 +322,9 @@ the comparison rejects views with a port's arcs removed (run handoff-2).
 indistinguishable from the design (SBY and EQY, about 7 minutes at four
 threads), and `make mutant-proofs-bad` shows each proof failing on a bad input
 (run mutants-1). `make ratio-proof` checks that no copy of the ratio code holds
-the refused code 3 where it is used, from the power-up reset on; it fails,
-since two rules of the block schedule that its engine proof assumes are
-checked only to a bound, and `make ratio-proof-bad` shows each of its four
-bad inputs ending with a counterexample (run ratio-1; the proof takes 35
-minutes at four threads, most of it the time-out of the undecided part).
+the refused code 3 where it is used, from the power-up reset on, and `make
+ratio-proof-bad` shows each of its five bad inputs ending with a
+counterexample (runs ratio-1 and ratio-2; 8 and 3 minutes at four threads).
 
 Other targets: `make model` (vectors and accuracy), `make bench` (the twelve
 testbench runs), `make bench-36` (the same at `BLOCK_POINTS` 36), `make synth`,
