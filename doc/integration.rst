@@ -13,7 +13,8 @@ Views
 as ``HANDOFF``, from the database that ``make signoff`` made. Release 1.2's
 views come from the threshold-voltage swap's database (flow variant ``leak``,
 run leak-1), and ``make signoff`` runs ``make handoff`` on it after ``make
-power``, whose activity it copies. Release 1.1's views came from the ECO's
+power``, whose activity it copies. The clean-clone ``make signoff`` of
+release 1.2 (run route-17) wrote the same views. Release 1.1's views came from the ECO's
 database (flow variant ``carry``, runs eco-1 and route-16), release 1.0's from
 run route-14. Each view is
 written in an OpenROAD session of its own on one thread. The abstract, the

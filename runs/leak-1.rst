@@ -263,9 +263,10 @@ Not run or not checked
   in its opening comment and in stopping when no hold lists are given (the
   run gave them).
 
-- ``make signoff`` of a clean clone has not run with this stage. The run
-  worked in the main checkout on route-16's databases, so the rebuild of
-  release 1.0 and 1.1 and the swap from them are not yet shown in one run.
+- This run worked in the main checkout on route-16's databases. The rebuild
+  of release 1.0 and 1.1 and the swap from them in one ``make signoff`` of a
+  clean clone ran later, in run route-17, and gave this run's database with
+  the same SHA-1.
 - Hold is guarded by the 20 ps screen of the flops and by the check after the
   swap; no swap's hold loss was timed during the swap.
 - Power and leakage are from one workload at ratio 4/3; the leakage of

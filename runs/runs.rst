@@ -428,6 +428,17 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - 0
      - 0
      - leak-1.rst
+   * - route-17 (clean clone of 8a77226, release 1.2)
+     - whole ``make signoff``: both databases rebuilt, swap, sign-off on release bars, own scripts and hand-off passed
+     - 114,889
+     - 15,312
+     - 137.70 x 206.55 (die 2:3)
+     - +9.1
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - route-17.rst
    * - ci-6 (CI clone of 1d9be7b, release 1.0)
      - placement
      - 114,892

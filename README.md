@@ -25,9 +25,19 @@ against release 1.1's database. The clock network, the root cluster with the
 divider, and flops with less than 20 ps of hold at any corner keep their
 masters. In the idle window the standard cells now leak 1.653 mW at SS
 against 2.686 mW, 38.5% less, and the worst setup slack at SS moved from
-+9.4 ps to +9.1 ps. Run leak-1 made the database in the main checkout from
-route-16's databases and signed it off with `--release`; one `make signoff`
-of a clean clone of the release commit has not run yet.
++9.4 ps to +9.1 ps.
+
+Release 1.2 is commit 8a77226, whose build inputs are those of commit
+f40ab1d (run leak-1). One `make signoff NUM_CORES=12` of a clean clone of it
+(run route-17, 225 minutes, empty HOME) rebuilt release 1.0's and 1.1's
+databases with route-16's SHA-1, applied the swap and gave leak-1's database
+with the same SHA-1 and the same 26,727 swaps, ended `SIGNOFF PASS` for
+`signoff/rsmp_leak.toml` with `--release`, passed every own script and each
+of their bad inputs on the new database, wrote the hand-off views from it
+(the same files as leak-1's but for the SPEF's date and the GDS's time
+stamps) and ended `make signoff: failed: none`. Run leak-1 had made and
+signed off the same database in the main checkout. Later commits add the proof of the block schedule behind the ratio-code
+proof (run ratio-2), a Makefile comment and records.
 
 | cells coloured by threshold voltage, release 1.1 | release 1.2 |
 | --- | --- |
@@ -83,8 +93,9 @@ what a parent closes are in `doc/integration.rst`.
 
 Figures come from run leak-1, release 1.2's swap on release 1.1's database
 (sign-off run at the slow corner, SS, unless stated), and its own scripts.
-Where the swap left a figure as it was, runs eco-1 and route-16 (release 1.1)
-gave the same.
+Run route-17, the clean-clone `make signoff` of release 1.2, gave the same
+figures. Where the swap left a figure as it was, runs eco-1 and route-16
+(release 1.1) gave the same.
 
 | target | limit | result | from |
 | --- | --- | --- | --- |
@@ -128,6 +139,10 @@ Closed since release 1.2:
 
 Closed in release 1.2:
 
+- One `make signoff` of a clean clone of the release 1.2 commit passes as a
+  whole: release 1.0's and 1.1's databases rebuilt with route-16's SHA-1,
+  the swap, the release run of the new configuration, every own script and
+  bad input, and the hand-off written from the new database (run route-17).
 - The idle standard cells leak 1.653 mW at SS, 38.5% below release 1.1's
   2.686 mW and under the target of 1.75 mW, after 26,727 swaps between
   threshold-voltage twins that leave placement, wires, clock tree and ports
@@ -185,9 +200,6 @@ Closed in release 1.0:
 
 Open, with their reasons:
 
-- Release 1.2 has not yet been built by one `make signoff` of a clean
-  clone. Run leak-1 made and signed off its database in the main checkout
-  from route-16's databases.
 - The swap keeps every flop with less than 20 ps of hold at any corner at
   its threshold voltage, a screen rather than each flop's own hold loss, so
   some leakage of flops is left (0.127 mW at SS in LVT flops with 50 ps or
@@ -295,9 +307,10 @@ in the hold ECO's incremental routing; release 1.1's ECO took 14 minutes and
 18.3 GB (run eco-1), release 1.2's swap 49 minutes and `make leak-signoff`
 28 minutes in the main checkout, where the power simulation's build was
 reused (run leak-1; its compile takes about 11 minutes). The whole of `make
-signoff` as it stood for release 1.1 took 260 minutes at 12 threads from a
-clean clone (run route-16); release 1.2's has not yet run from a clean clone,
-and about 260 minutes are expected from these parts. A miss would stand in `signoff/pending` with its figure; the
+signoff` took 225 minutes at 12 threads from a clean clone of the release
+1.2 commit (run route-17), with the swap in 32 minutes and `make
+leak-signoff` in 24; as it stood for release 1.1 it took 260 minutes (run
+route-16). A miss would stand in `signoff/pending` with its figure; the
 list is empty.
 
 | target | what it measures |
