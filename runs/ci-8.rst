@@ -54,3 +54,15 @@ After ``make signoff`` gained ``make leak-signoff``, CI ran the same way on a
 clean clone of commit f40ab1d, with no other run on the machine, and passed
 (``ci: 7 passed, 0 failed``) in 17 min 47 s (synthesis 7 min 38 s, global
 placement 86 s, the early run 171 s, the mutant check 436 s).
+
+ci-14: the same on commit 19383c4
+---------------------------------
+
+After run route-17, CI ran the same way on a clean clone of commit 19383c4,
+which adds the ratio-code proof of run ratio-2 and a Makefile comment to the
+release 1.2 commit, with no other run on the machine, and passed (``ci: 7
+passed, 0 failed``) in 11 min 7 s (synthesis 4 min 30 s, global placement
+52 s, the early run 104 s, the mutant check 326 s). The checks are those of
+ci-13, and every step took 25 to 45% less time than there, so the machine's
+speed, not the project, moved the times of ci-12 and ci-13. Why the machine
+ran slower in those runs was not traced.

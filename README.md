@@ -220,9 +220,10 @@ Open, with their reasons:
   functional mode at N = 48 only. The ratio-code proof covers the same, takes
   its list of the code's uses from reading the RTL, and joins its framer and
   engine models by an argument rather than by a tool (run ratio-2).
-- CI took 18 minutes 41 seconds in run ci-12 and 17 minutes 47 seconds in
-  run ci-13, 1 to 2 minutes inside the 20 minutes aimed at, with every step
-  slower than in ci-11 for a reason that was not traced.
+- CI took 11 minutes 7 seconds in run ci-14 and 18 minutes 41 seconds in
+  run ci-12 with the same checks, as the machine's speed varied for a reason
+  that was not traced, so at the slow end it is 1 min 19 s inside the 20
+  minutes aimed at.
 - CI places without the floorplan's setup repair and without timing- or
   routability-driven global placement, so a change that breaks only those
   steps, or timing itself, shows first in `make signoff`, not in CI.
@@ -274,14 +275,16 @@ repairing setup, `RSMP_PLACE_REPAIR=0`) and without timing- or
 routability-driven global placement, since it judges constraints, the
 floorplan, the scan chains and legality rather than timing. `.ci/run` calls
 it with 12 threads. From a clean clone with an empty HOME it passed in
-17 minutes 47 seconds on f40ab1d (run ci-13) and 18 minutes 41 seconds on
+11 minutes 7 seconds on 19383c4, after release 1.2 (run ci-14), 17 minutes
+47 seconds on f40ab1d (run ci-13) and 18 minutes 41 seconds on
 c6d8a39, which adds release 1.2's stage (run ci-12),
 16 minutes 40 seconds on the release 1.1 commit (run ci-10; 12 minutes 21
 seconds on 5e0455a, run ci-8) and 13 minutes 6 seconds on release 1.0's (run
 ci-7), against 22 minutes 37 seconds with the timing repair at placement (run
-ci-6). What CI runs did not change from ci-10 to ci-12; every step of ci-12
-took 10 to 30% longer than in ci-11, which was not traced, and the margin to
-20 minutes was 1 min 19 s there and 2 min 13 s in ci-13.
+ci-6). What CI runs did not change from ci-10 to ci-14; every step of ci-12
+took 10 to 30% longer than in ci-11 and every step of ci-14 25 to 45% less
+than in ci-13, so the machine's speed moves the time, and the margin to
+20 minutes was 1 min 19 s in the slowest run (ci-12).
 
 `make signoff` builds the whole flow from the committed files to GDS, with an
 ECO stage after the final report (`make eco`: cells on the last setup misses
