@@ -200,6 +200,11 @@ Closed in release 1.0:
 
 Open, with their reasons:
 
+- Sign-off's whole `leakage_power_mw` is 0.911 of release 1.1's, not the
+  0.65 first aimed at. The eight SRAMs' 1.031 mW, from their Liberty, is
+  0.789 of release 1.1's 1.3076 mW alone, so no swap can reach 0.65, and the
+  goal of `signoff/rsmp_leak.toml` bounds the standard cells' part instead
+  (0.577 of release 1.1's, runs leak-1 and route-17).
 - The swap keeps every flop with less than 20 ps of hold at any corner at
   its threshold voltage, a screen rather than each flop's own hold loss, so
   some leakage of flops is left (0.127 mW at SS in LVT flops with 50 ps or
