@@ -66,3 +66,10 @@ passed, 0 failed``) in 11 min 7 s (synthesis 4 min 30 s, global placement
 ci-13, and every step took 25 to 45% less time than there, so the machine's
 speed, not the project, moved the times of ci-12 and ci-13. Why the machine
 ran slower in those runs was not traced.
+
+ci-15: the same on commit 4c5afb5
+---------------------------------
+
+CI ran the same way on a clean clone of commit 4c5afb5, which adds only run
+records and README wording to 19383c4, with no other run on the machine, and
+passed (``ci: 7 passed, 0 failed``) in 10 min 50 s.

@@ -538,6 +538,17 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - not read
      - not routed
      - ci-8.rst
+   * - ci-15 (CI clone of 4c5afb5, records)
+     - placement
+     - 114,892
+     - 15,313
+     - 137.70 x 206.55 (die 2:3)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - ci-8.rst
 
    * - ci-1 (CI clone of f700af9)
      - synthesis, failed

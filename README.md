@@ -280,7 +280,8 @@ repairing setup, `RSMP_PLACE_REPAIR=0`) and without timing- or
 routability-driven global placement, since it judges constraints, the
 floorplan, the scan chains and legality rather than timing. `.ci/run` calls
 it with 12 threads. From a clean clone with an empty HOME it passed in
-11 minutes 7 seconds on 19383c4, after release 1.2 (run ci-14), 17 minutes
+10 minutes 50 seconds on 4c5afb5 (run ci-15), 11 minutes 7 seconds on
+19383c4, after release 1.2 (run ci-14), 17 minutes
 47 seconds on f40ab1d (run ci-13) and 18 minutes 41 seconds on
 c6d8a39, which adds release 1.2's stage (run ci-12),
 16 minutes 40 seconds on the release 1.1 commit (run ci-10; 12 minutes 21
