@@ -33,7 +33,7 @@
     {"port": "s_axi_aresetn", "active": "low", "sync": false}
   ],
   "bench": {"top": "rsmp_tb", "files": ["tb/rsmp_tb.sv"], "inc": ["tb"], "data": ["tests/cases"], "seconds": 5,
-            "plusargs": ["+test=workload", "+test=ratio_1", "+test=ratio_2_3", "+test=ratio_change", "+test=apply_mask", "+test=carry", "+test=returns", "+test=first_tau", "+test=idle", "+test=resets", "+test=axi", "+test=impulse"]},
+            "plusargs": ["+test=workload", "+test=ratio_1", "+test=ratio_2_3", "+test=ratio_change", "+test=apply_mask", "+test=carry", "+test=returns", "+test=first_tau+line+line_returns", "+test=idle", "+test=resets", "+test=axi", "+test=impulse"]},
   "spec": "doc/specification.rst",
   "model": "model/rsmp_model.py",
   "macros": ["fakeram_32x46", "fakeram7_64x28"],

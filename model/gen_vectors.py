@@ -201,6 +201,53 @@ def first_tau(N, rng, count=12):
     return assign_samples(settings, model.cut_blocks(stream, N, count))
 
 
+def shared_line(N, rng, stride, position, slope, slots, returns=None):
+    """This slice's blocks of a line of stride slices, and the whole line as one slice alone would take it.
+
+    The line's returns of a slot reach every slice's block of that slot; the slice alone takes them at the slot's
+    first block.
+    """
+    returns = returns or [0] * slots
+    count = stride * slots
+    line = model.cut_blocks(line_stream(count, N, rng), N, count)
+    alone = [spec(slope=slope, returns=(returns[j // stride] if j % stride == 0 else 0)) for j in range(count)]
+    own = [spec(slope=slope, stride=stride, returns=returns[n]) for n in range(slots)]
+    for n, block in enumerate(own):
+        block.position = position
+        block.samples = line[position + stride * n]
+    return own, assign_samples(alone, line)
+
+
+def line_returns_case(N, rng, stride=2, position=1, slope=2086, slots=120):
+    # Near each wrap of the line's tau a correction either carries it across the half sample in the slot's first
+    # block, which the other slice of the slot must not count again, or leaves the wrap to the slope between the
+    # slot's two blocks. Some wraps are undone by a negative correction in the next slot.
+    top = 1 << 15
+    largest = 6000
+    returns = [0] * slots
+    tau = stride * slope
+    crossings = 0
+    wraps = 0
+    for n in range(1, slots):
+        before = tau + slope
+        if top - largest <= before < top:
+            between = (max(1, top - slope - before), top - before - 1)
+            if wraps % 2 == 0 or between[0] > between[1]:
+                returns[n] = int(rng.integers(max(2000, top - before), largest + 1))
+                crossings += 1
+            else:
+                returns[n] = int(rng.integers(between[0], between[1] + 1))
+            wraps += 1
+        elif -top <= before < largest - top and rng.random() < 0.5:
+            returns[n] = -int(rng.integers(max(2000, before + top + 1), largest + 1))
+            crossings += 1
+        elif largest - top <= before < top - 2 * largest - stride * slope and rng.random() < 0.2:
+            returns[n] = int(rng.integers(2000, largest + 1)) * (1 if rng.random() < 0.5 else -1)
+        tau = model.wrap(tau + stride * slope + returns[n], 16)
+    assert crossings >= 4
+    return shared_line(N, rng, stride, position, slope, slots, returns)
+
+
 def saturate_case(N, rng):
     # long idle spans let the returns sum reach the 24-bit rails before the next block takes it
     top = (1 << (model.RETURN_SUM_BITS - 1)) - 1
@@ -237,6 +284,16 @@ SCENARIOS = {
     "n36_first_tau": (36, lambda rng: first_tau(36, rng)),
     "saturate": (48, lambda rng: saturate_case(48, rng)),
     "n36_saturate": (36, lambda rng: saturate_case(36, rng)),
+    "line": (48, lambda rng: shared_line(48, rng, 4, 2, 2937, 90)),
+    "line_p0": (48, lambda rng: shared_line(48, rng, 4, 0, 2937, 30)),
+    "line_p1": (48, lambda rng: shared_line(48, rng, 4, 1, 2937, 30)),
+    "line_p3": (48, lambda rng: shared_line(48, rng, 4, 3, 2937, 30)),
+    "line_returns": (48, lambda rng: line_returns_case(48, rng)),
+    "n36_line": (36, lambda rng: shared_line(36, rng, 4, 2, 2937, 90)),
+    "n36_line_p0": (36, lambda rng: shared_line(36, rng, 4, 0, 2937, 30)),
+    "n36_line_p1": (36, lambda rng: shared_line(36, rng, 4, 1, 2937, 30)),
+    "n36_line_p3": (36, lambda rng: shared_line(36, rng, 4, 3, 2937, 30)),
+    "n36_line_returns": (36, lambda rng: line_returns_case(36, rng)),
 }
 
 
@@ -250,6 +307,7 @@ def signed_field(value, width):
 def block_line(block):
     assert 0 <= block.empty_before < 256
     assert 0 <= block.stride < 128
+    assert 0 <= block.position < 128
     assert 0 <= block.mask < (1 << 64)
     value = block.empty_before << 120
     value |= block.ratio << 118
@@ -257,6 +315,7 @@ def block_line(block):
     value |= signed_field(block.slope, 16) << 95
     value |= block.mask << 31
     value |= signed_field(block.returns, 24) << 7
+    value |= block.position
     return f"{value:032x}"
 
 
@@ -283,9 +342,33 @@ def write_hex(path, lines):
             handle.write(line + "\n")
 
 
-def write_scenario(folder, blocks, N):
-    check_line(blocks, N)
-    run = model.run_slice(blocks, N)
+def line_part(blocks, alone, N):
+    """Results of this slice's blocks as a slice alone on the line gave them, packed by this slice's own gearbox."""
+    reference = model.run_slice(alone, N)
+    run = model.SliceRun()
+    for n, block in enumerate(blocks):
+        line_result = reference.blocks[block.position + block.stride * n]
+        pending = run.leftover + line_result.kept
+        whole = len(pending) // 8 * 8
+        words = [model.pack_word(pending[i:i + 8]) for i in range(0, whole, 8)]
+        run.leftover = pending[whole:]
+        run.blocks.append(model.BlockResult(line_result.tau_code, line_result.carry, line_result.clipped,
+                                            line_result.kept, words))
+        run.samples.extend(line_result.kept)
+        run.words.extend(words)
+        run.phase_clipped |= line_result.clipped
+    return run
+
+
+def write_scenario(folder, case, N):
+    if isinstance(case, tuple):
+        blocks, alone = case
+        check_line(alone, N)
+        run = line_part(blocks, alone, N)
+    else:
+        blocks = case
+        check_line(blocks, N)
+        run = model.run_slice(blocks, N)
     os.makedirs(folder, exist_ok=True)
     write_hex(os.path.join(folder, "counts.hex"), [f"{len(blocks):08x}", f"{len(run.words):08x}"])
     write_hex(os.path.join(folder, "blocks.hex"), [block_line(b) for b in blocks])
@@ -342,9 +425,9 @@ def main():
             continue
         N, build = SCENARIOS[name]
         rng = np.random.default_rng(1000 + seed)
-        blocks = build(rng)
-        run = write_scenario(os.path.join(arguments.out, name), blocks, N)
-        rows.append(summary(name, N, blocks, run))
+        case = build(rng)
+        run = write_scenario(os.path.join(arguments.out, name), case, N)
+        rows.append(summary(name, N, case[0] if isinstance(case, tuple) else case, run))
         print(" ".join(str(v) for v in rows[-1]))
     if not arguments.names:
         write_readme(arguments.out, rows)

@@ -349,12 +349,18 @@ def kept_window(K, N, carry):
 
 # timing phase
 
-def advance_tau(tau_previous, slope, stride, returns):
-    """tau_code, carry and clip flag of a block from the previous block's tau_code."""
+def advance_tau(tau_previous, slope, stride, returns, position=0, first=False):
+    """tau_code, carry and clip flag of a block from the previous block's tau_code.
+
+    The slice at position p of a line of stride S takes line blocks p, p + S, p + 2S and so on. The first block after
+    rst_n takes p + 1 line steps from tau 0 and every later block S. All the line's slices get the same returns with
+    their blocks of one slot, so the returns count in the step from the line's preceding block only at position 0.
+    """
     returns = sat(returns, RETURN_SUM_BITS)
-    wide = tau_previous + stride * slope + returns
+    steps = position + 1 if first else stride
+    wide = tau_previous + steps * slope + returns
     tau_code = wrap(wide, 16)
-    step = slope + returns
+    step = slope + (returns if position == 0 else 0)
     carry = -((tau_code - step + (1 << 15)) >> 16)
     clipped = abs(carry) > CARRY_LIMIT
     carry = min(max(carry, -CARRY_LIMIT), CARRY_LIMIT)
@@ -398,6 +404,7 @@ class Block:
     stride: int = 1
     returns: int = 0
     empty_before: int = 0
+    position: int = 0
 
 
 @dataclass
@@ -423,13 +430,16 @@ class Slice:
         assert N in FORWARD_STAGES
         self.N = N
         self.tau_code = 0
+        self.started = False
         self.leftover = []
         self.phase_clipped = False
 
     def process(self, block):
         assert len(block.samples) == self.N
-        tau_code, carry, clipped = advance_tau(self.tau_code, block.slope, block.stride, block.returns)
+        tau_code, carry, clipped = advance_tau(self.tau_code, block.slope, block.stride, block.returns,
+                                               block.position, not self.started)
         self.tau_code = tau_code
+        self.started = True
         self.phase_clipped |= clipped
         _, kept = process_block(block.samples, block.ratio, block.mask, tau_code, carry, self.N)
         pending = self.leftover + kept

@@ -233,6 +233,83 @@ def test_stride_carry_counts_only_the_line_step():
     assert model.advance_tau(0, 0, 1, 1 << 30)[0] == model.wrap((1 << 23) - 1, 16)
 
 
+def test_first_block_takes_its_position_steps():
+    assert model.advance_tau(0, 1000, 4, 0, 2, True) == (3000, 0, False)
+    assert model.advance_tau(0, 1000, 4, 0, 2, False) == (4000, 0, False)
+    assert model.advance_tau(0, 1000, 4, 500, 0, True) == (1500, 0, False)
+    assert model.advance_tau(30000, 1000, 2, 2000, 0, False) == (-31536, 1, False)
+    assert model.advance_tau(30000, 1000, 2, 2000, 1, False) == (-31536, 0, False)
+
+
+# shared line
+
+def crossing_returns(stride, slope, slots):
+    # corrections that carry the line's tau across the half sample at a slot's first block, up and then back down
+    top = 1 << 15
+    returns = [0] * slots
+    tau = stride * slope
+    for n in range(1, slots):
+        before = tau + slope
+        if top - 5000 <= before < top:
+            returns[n] = top - before + 1000
+        elif -top <= before < 4000 - top:
+            returns[n] = -(before + top + 1000)
+        tau = model.wrap(tau + stride * slope + returns[n], 16)
+    return returns
+
+
+def line_blocks(N, stride, slope, returns, seed):
+    """The line cut into blocks, and the line as a slice alone takes it, with each slot's returns at its first block."""
+    rng = np.random.default_rng(seed)
+    count = stride * len(returns)
+    stream = quantize(band_limited_stream(count * (N - model.OVERLAP) + model.OVERLAP, 0.7, 100, rng))
+    cut = model.cut_blocks(stream, N, count)
+    alone = [model.Block(cut[j], model.RATIO_4_3, slope=slope, returns=(returns[j // stride] if j % stride == 0 else 0))
+             for j in range(count)]
+    return cut, alone
+
+
+def slice_blocks(cut, stride, position, slope, returns):
+    return [model.Block(cut[position + stride * n], model.RATIO_4_3, slope=slope, stride=stride, returns=returns[n],
+                        position=position) for n in range(len(returns))]
+
+
+def old_rule_walk(blocks):
+    # every block S steps from tau 0, and the returns in every slice's step
+    tau = 0
+    walk = []
+    for block in blocks:
+        tau, carry, _ = model.advance_tau(tau, block.slope, block.stride, block.returns, 0, False)
+        walk.append((tau, carry))
+    return walk
+
+
+def test_line_slices_equal_one_slice_alone():
+    slots = 40
+    cases = [(4, 2937, [0] * slots), (2, 2086, crossing_returns(2, 2086, slots))]
+    for N in (48, 36):
+        for stride, slope, returns in cases:
+            cut, alone = line_blocks(N, stride, slope, returns, stride)
+            reference = model.run_slice(alone, N).blocks
+            assert {r.carry for r in reference} >= {0, 1}
+            for position in range(stride):
+                blocks = slice_blocks(cut, stride, position, slope, returns)
+                run = model.run_slice(blocks, N)
+                expected = [reference[position + stride * n] for n in range(slots)]
+                for result, line_result in zip(run.blocks, expected):
+                    assert (result.tau_code, result.carry, result.clipped) == \
+                        (line_result.tau_code, line_result.carry, line_result.clipped)
+                    assert result.kept == line_result.kept
+                samples = [sample for line_result in expected for sample in line_result.kept]
+                whole = len(samples) // 8 * 8
+                assert run.words == [model.pack_word(samples[i:i + 8]) for i in range(0, whole, 8)]
+
+                # the rule before positions: only the last slice of a line without returns kept its time base
+                old = old_rule_walk(blocks)
+                same = old == [(r.tau_code, r.carry) for r in expected]
+                assert same == (position == stride - 1 and not any(returns))
+
+
 def test_kept_counts_per_carry():
     expected = {(48, 32): 24, (48, 48): 36, (48, 64): 48, (36, 24): 16, (36, 36): 24, (36, 48): 32}
     for (N, K), count in expected.items():

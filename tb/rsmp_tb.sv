@@ -8,10 +8,12 @@ module rsmp_tb;
   localparam int MAX_INPUT = MAX_BLOCKS * HALF_POINTS;
   localparam int LATENCY_LIMIT = 200;
   localparam int STALL_LIMIT = 6000;
+  localparam int WORD_WAIT_LIMIT = 1000;
   localparam int RESET_EDGES = 8;
   localparam int AXI_RESET_EDGES = 4;
   localparam int FIRST_WINDOW_EDGES = 16;
   localparam int RESET_SETTLE_EDGES = 2;
+  localparam int READY_FALL_EDGES = 2;
 
   localparam logic [7:0] REG_CONTROL = 8'h00;
   localparam logic [7:0] REG_RATIO = 8'h04;
@@ -28,9 +30,10 @@ module rsmp_tb;
     logic [63:0] mask;
     logic [15:0] slope;
     logic [6:0] stride;
+    logic [6:0] position;
   } config_t;
 
-  localparam config_t RESET_SET = '{ratio: 2'd2, mask: '1, slope: '0, stride: 7'd1};
+  localparam config_t RESET_SET = '{ratio: 2'd2, mask: '1, slope: '0, stride: 7'd1, position: 7'd0};
 
   // design ports
   logic clk_core = 1'b0;

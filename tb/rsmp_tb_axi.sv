@@ -18,10 +18,14 @@
       REG_MASK_LOW: return staged_shadow.mask[31:0];
       REG_MASK_HIGH: return staged_shadow.mask[63:32];
       REG_SLOPE: return {16'b0, staged_shadow.slope};
-      REG_STRIDE: return {25'b0, staged_shadow.stride};
+      REG_STRIDE: return stride_value(staged_shadow);
       REG_IDENT: return IDENT_VALUE;
       default: return 32'b0;
     endcase
+  endfunction
+
+  function automatic logic [31:0] stride_value(config_t set);
+    return {17'b0, set.position, 1'b0, set.stride};
   endfunction
 
   function automatic logic [31:0] merge(logic [31:0] old, logic [31:0] data, logic [3:0] strobe);
@@ -57,7 +61,10 @@
       REG_MASK_LOW: staged_shadow.mask[31:0] = merged;
       REG_MASK_HIGH: staged_shadow.mask[63:32] = merged;
       REG_SLOPE: staged_shadow.slope = merged[15:0];
-      REG_STRIDE: staged_shadow.stride = merged[6:0];
+      REG_STRIDE: begin
+        staged_shadow.stride = merged[6:0];
+        staged_shadow.position = merged[14:8];
+      end
       default: ;
     endcase
   endfunction

@@ -6,6 +6,9 @@
   int sync_edge = -1;
   logic probe = 1'b0;
   realtime drive_time = -1.0;
+  realtime core_rise = -1.0;
+  realtime half_rise = -1.0;
+  realtime qtr_rise = -1.0;
   string test_name = "";
   int stall_limit = STALL_LIMIT;
   int cycle_limit = 400000;
@@ -18,6 +21,11 @@
       #(period_ns * 0.25) probe = 1'b1;
       #(period_ns * 0.25) begin
         edge_count = edge_count + 1;
+        core_rise = $realtime;
+        if (sync_edge < 0 || half_edge(edge_count))
+          half_rise = $realtime;
+        if (sync_edge < 0 || qtr_edge(edge_count))
+          qtr_rise = $realtime;
         clk_core = 1'b1;
       end
       #(period_ns * 0.25) probe = 1'b0;
@@ -107,20 +115,17 @@
   end
 
   // reset state seen at the ports
-  int rst_fall_edge = 0;
   int rst_rise_edge = -1;
+  int rst_low_core_edges = 0;
   int rst_low_qtr_edges = 0;
   int axi_low_qtr_edges = 0;
+  int axi_low_half_edges = 0;
   int first_window_deadline = -1;
 
   // outputs are judged once the power-on reset has reached the synchronizers
   bit reset_acted = 1'b0;
 
   always @(posedge clk_core) begin
-    if (reset_acted && !rst_n && smp_ready)
-      fail("smp_ready high while rst_n is low");
-    if (reset_acted && !s_axi_aresetn && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
-      fail("an AXI ready or valid output is high while s_axi_aresetn is low");
     if (div_sync) begin
       if (rst_n)
         fail("bench pulsed div_sync while rst_n was high");
@@ -131,17 +136,39 @@
     end
   end
 
-  always @(negedge rst_n) begin
-    rst_fall_edge = edge_count;
-    #(period_ns * 0.02);
-    if (smp_ready)
-      fail("smp_ready did not fall at once when rst_n was asserted");
-  end
+  // outputs timed by their own clock
+  // Kit flops settle 10 ps after their clock, so a change up to 50 ps after an edge belongs to that edge.
+  function automatic bit just_after(realtime rise);
+    return rise >= 0.0 && $realtime - rise < period_ns * 0.05;
+  endfunction
 
-  always @(negedge s_axi_aresetn) begin
-    #(period_ns * 0.02);
-    if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
-      fail("AXI readies did not fall at once when s_axi_aresetn was asserted");
+  always @(smp_ready)
+    if (reset_acted && !just_after(core_rise))
+      fail($sformatf("smp_ready went to %0d %0.3f ns after the last clk_core edge, not at an edge", smp_ready,
+                     $realtime - core_rise));
+
+  always @(eq_valid)
+    if (reset_acted && !just_after(qtr_rise))
+      fail($sformatf("eq_valid went to %0d %0.3f ns after the last clk_qtr edge, not at an edge", eq_valid,
+                     $realtime - qtr_rise));
+
+  always @(s_axi_awready or s_axi_wready or s_axi_bvalid or s_axi_arready or s_axi_rvalid)
+    if (reset_acted && !just_after(half_rise))
+      fail($sformatf("an AXI ready or valid output changed %0.3f ns after the last clk_half edge, not at an edge",
+                     $realtime - half_rise));
+
+  // outputs fall right after the second edge of their clock once the reset is asserted
+  always @(posedge probe) begin
+    if (reset_acted && !rst_n && rst_low_core_edges >= READY_FALL_EDGES) begin
+      if (smp_valid && smp_ready)
+        fail($sformatf("a word was accepted at clk_core edge %0d, edge %0d after rst_n was asserted", edge_count + 1,
+                       rst_low_core_edges + 1));
+      if (smp_ready)
+        fail($sformatf("smp_ready high at clk_core edge %0d after rst_n was asserted", rst_low_core_edges + 1));
+    end
+    if (reset_acted && !s_axi_aresetn && axi_low_half_edges >= READY_FALL_EDGES
+        && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
+      fail($sformatf("an AXI ready or valid output is high %0d clk_half edges into s_axi_aresetn", axi_low_half_edges));
   end
 
   // the first window after rst_n opens within 16 clk_qtr edges
@@ -151,12 +178,15 @@
       first_window_deadline = qtr_floor(edge_count) + 4 * FIRST_WINDOW_EDGES;
   end
 
-  // clk_qtr edges taken so far with each reset low
+  // edges of each clock taken so far with each reset low
   always @(posedge clk_core) begin
+    rst_low_core_edges = rst_n ? 0 : rst_low_core_edges + 1;
     if (qtr_edge(edge_count)) begin
       rst_low_qtr_edges = rst_n ? 0 : rst_low_qtr_edges + 1;
       axi_low_qtr_edges = s_axi_aresetn ? 0 : axi_low_qtr_edges + 1;
     end
+    if (half_edge(edge_count))
+      axi_low_half_edges = s_axi_aresetn ? 0 : axi_low_half_edges + 1;
   end
 
   // random numbers

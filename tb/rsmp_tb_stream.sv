@@ -12,6 +12,7 @@
   int gap_of [MAX_BLOCKS];
   config_t set_of [MAX_BLOCKS];
   int return_of [MAX_BLOCKS];
+  int tau_of [MAX_BLOCKS];
   int carry_of [MAX_BLOCKS];
   bit clip_of [MAX_BLOCKS];
   int points_of [MAX_BLOCKS];
@@ -70,6 +71,7 @@
     int handle;
     int tau;
     int wide;
+    int steps;
     int step;
     int carry;
     logic [127:0] line;
@@ -105,11 +107,16 @@
       set_of[b].slope = line[110:95];
       set_of[b].mask = line[94:31];
       return_of[b] = signed_field({8'b0, line[30:7]}, 24);
+      set_of[b].position = line[6:0];
       if (set_of[b].ratio == 2'd3)
         fail($sformatf("scenario %s: block %0d has ratio code 3", name, b));
-      wide = tau + int'(set_of[b].stride) * signed_field({16'b0, set_of[b].slope}, 16) + return_of[b];
+
+      // a pass starts from rst_n, so block 0 takes the line steps up to its position
+      steps = (b == 0) ? int'(set_of[b].position) + 1 : int'(set_of[b].stride);
+      wide = tau + steps * signed_field({16'b0, set_of[b].slope}, 16) + return_of[b];
       tau = signed_field(wide, 16);
-      step = signed_field({16'b0, set_of[b].slope}, 16) + return_of[b];
+      tau_of[b] = tau;
+      step = signed_field({16'b0, set_of[b].slope}, 16) + ((set_of[b].position == 0) ? return_of[b] : 0);
       carry = -((tau - step + 32768) >>> 16);
       clip_of[b] = carry > CARRY_LIMIT || carry < -CARRY_LIMIT;
       if (carry > CARRY_LIMIT)
@@ -227,10 +234,11 @@
           if (!opens)
             fail($sformatf("block %0d started outside the first cycle of a window", sending_block));
           if (applied_shadow !== set_of[sending_block])
-            fail($sformatf("bench: block %0d entered a window whose applied set (ratio %0d, mask %h, slope %0d, stride %0d) is not its own (ratio %0d, mask %h, slope %0d, stride %0d); apply pending %0d from edge %0d",
+            fail($sformatf("bench: block %0d entered a window whose applied set (ratio %0d, mask %h, slope %0d, stride %0d, position %0d) is not its own (ratio %0d, mask %h, slope %0d, stride %0d, position %0d); apply pending %0d from edge %0d",
                            sending_block, applied_shadow.ratio, applied_shadow.mask, applied_shadow.slope, applied_shadow.stride,
-                           set_of[sending_block].ratio, set_of[sending_block].mask, set_of[sending_block].slope,
-                           set_of[sending_block].stride, apply_pending, apply_land_edge));
+                           applied_shadow.position, set_of[sending_block].ratio, set_of[sending_block].mask,
+                           set_of[sending_block].slope, set_of[sending_block].stride, set_of[sending_block].position,
+                           apply_pending, apply_land_edge));
           accept_edge[sending_block] = upcoming;
           window_of[sending_block] = window_count;
           handoff_edge[sending_block] = qtr_floor(upcoming + HALF_POINTS - 1 + RETURN_OFFSET);
@@ -350,9 +358,9 @@
       values[count] = {16'b0, target.slope};
       count++;
     end
-    if (target.stride != staged_shadow.stride) begin
+    if (target.stride != staged_shadow.stride || target.position != staged_shadow.position) begin
       addresses[count] = REG_STRIDE;
-      values[count] = {25'b0, target.stride};
+      values[count] = stride_value(target);
       count++;
     end
     // a write takes two clk_half cycles, so start early enough to end at finish_edge
@@ -444,7 +452,7 @@
     count += (target.mask[63:32] != staged_shadow.mask[63:32]) ? 1 : 0;
     count += (target.ratio != staged_shadow.ratio) ? 1 : 0;
     count += (target.slope != staged_shadow.slope) ? 1 : 0;
-    count += (target.stride != staged_shadow.stride) ? 1 : 0;
+    count += (target.stride != staged_shadow.stride || target.position != staged_shadow.position) ? 1 : 0;
     return count;
   endfunction
 
@@ -663,8 +671,8 @@
     eq_valid_before = eq_valid;
     eq_data_before = eq_data;
     if (eq_watch && qtr_edge(upcoming)) begin
-      if (!rst_n && eq_valid)
-        fail($sformatf("eq_valid high %0d clk_qtr edges into rst_n", rst_low_qtr_edges));
+      if (!rst_n && eq_valid && rst_low_qtr_edges >= READY_FALL_EDGES)
+        fail($sformatf("eq_valid high at the clk_qtr edge %0d after rst_n was asserted", rst_low_qtr_edges + 1));
       if (eq_valid)
         take_word(upcoming);
     end
@@ -700,6 +708,10 @@
       last_block++;
     $display("MISMATCH scenario %s word %0d at clk_qtr edge %0d (blocks %0d to %0d)", scenario, index, upcoming,
              first_block, last_block);
+    for (int b = first_block; b <= last_block; b++)
+      $display("  block %0d: stride %0d, position %0d, slope %0d, returns %0d, expected tau_code %0d and carry %0d",
+               b, set_of[b].stride, set_of[b].position, signed_field({16'b0, set_of[b].slope}, 16), return_of[b],
+               tau_of[b], carry_of[b]);
     for (int s = 0; s < 8; s++)
       if (eq_data[20 * s +: 20] !== expected_word[index][20 * s +: 20])
         $display("  sample %0d: got I %0d Q %0d, expected I %0d Q %0d", s,
@@ -758,8 +770,14 @@
   task automatic pass_finish();
     int quiet;
     phase_name = $sformatf("scenario %s", scenario);
-    while (threads_alive > 0 || word_index < words_expected)
+    while (threads_alive > 0)
       at_drive();
+    while (word_index < words_expected) begin
+      if (edge_count - progress_edge > WORD_WAIT_LIMIT)
+        fail($sformatf("scenario %s: %0d of %0d words came out, and none in the last %0d cycles", scenario,
+                       word_index, words_expected, WORD_WAIT_LIMIT));
+      at_drive();
+    end
     quiet = 0;
     while (quiet < 400) begin
       at_drive();

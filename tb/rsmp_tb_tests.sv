@@ -12,6 +12,12 @@
     apply_pending = 1'b0;
   endtask
 
+  // a random point of a cycle from its falling edge, never the rising edge, where the design and the bench could take
+  // the reset in either order
+  task automatic off_edge_delay();
+    #(period_ns * ((pick(0, 1) == 1) ? pick(5, 45) : pick(55, 95)) / 100.0);
+  endtask
+
   // wait until the reset has been low at the given number of clk_qtr edges, then a random time short of the next
   task automatic wait_reset_length(bit axi, int edges);
     while ((axi ? axi_low_qtr_edges : rst_low_qtr_edges) < edges)
@@ -151,6 +157,20 @@
     check_status_after_pass();
   endtask
 
+  // this slice at one position of a line of four, then at the others for a shorter span
+  task automatic test_line();
+    string names [4] = '{"line", "line_p0", "line_p1", "line_p3"};
+    foreach (names[i]) begin
+      full_pass(names[i]);
+      check_status_after_pass();
+    end
+  endtask
+
+  task automatic test_line_returns();
+    full_pass("line_returns");
+    check_status_after_pass();
+  endtask
+
   task automatic test_carry();
     full_pass("carry");
     check_status_after_pass();
@@ -210,8 +230,11 @@
   bit traffic_on = 1'b0;
   int traffic_done = 0;
 
+  // expected values are taken before the access, because an s_axi_aresetn asserted after the response clears the
+  // model before the task returns
   task automatic axi_traffic(bit with_status);
     logic [31:0] data;
+    logic [31:0] expected;
     logic [31:0] value;
     logic [7:0] address;
     int accepted;
@@ -228,14 +251,16 @@
           address = (pick(0, 1) == 1) ? REG_SLOPE : REG_MASK_HIGH;
           value = $urandom;
           axi_write(address, value, 4'(pick(1, 15)), pick(0, 2), landed, completed);
+          expected = staged_value(address);
           axi_read(address, data, accepted, completed);
-          if (completed && data !== staged_value(address))
-            fail($sformatf("0x%02h read 0x%08h during traffic, expected 0x%08h", address, data, staged_value(address)));
+          if (completed && data !== expected)
+            fail($sformatf("0x%02h read 0x%08h during traffic, expected 0x%08h", address, data, expected));
         end
         2: begin
+          expected = staged_value(REG_STRIDE);
           axi_read(REG_STRIDE, data, accepted, completed);
-          if (completed && data !== staged_value(REG_STRIDE))
-            fail($sformatf("STRIDE read 0x%08h during traffic", data));
+          if (completed && data !== expected)
+            fail($sformatf("STRIDE read 0x%08h during traffic, expected 0x%08h", data, expected));
         end
         default: begin
           axi_read(REG_STATUS, data, accepted, completed);
@@ -320,29 +345,41 @@
     fresh_pass("ratio_1", -1);
     while (!cfg_done[end_block - 1] || threads_alive > 2 || apply_pending)
       at_drive();
-    traffic_on = 1'b1;
-    fork
-      axi_traffic(1'b1);
-    join_none
-    while (accept_edge[8] < 0)
-      at_drive();
-    cycles(pick(0, 23));
-    #(period_ns * pick(5, 95) / 100.0);
-    trace("s_axi_aresetn asserted");
-    assert_axi_reset();
-    traffic_on = 1'b0;
-    wait_reset_length(1'b1, AXI_RESET_EDGES);
-    s_axi_aresetn = 1'b1;
-    trace("s_axi_aresetn released");
-    first_access_after_axi_reset();
-    trace("first access done");
-    expect_read(REG_CONTROL, 32'h0, "after s_axi_aresetn");
-    expect_read(REG_MASK_LOW, 32'hFFFF_FFFF, "after s_axi_aresetn");
-    expect_read(REG_SLOPE, 32'h0, "after s_axi_aresetn");
-    expect_read(REG_STRIDE, 32'h1, "after s_axi_aresetn");
-    reg_read(REG_STATUS, data);
-    if (data[3:2] !== 2'd1)
-      fail($sformatf("STATUS.ratio read %0d after s_axi_aresetn, the applied ratio 1 must stay", data[3:2]));
+    for (int round = 0; round < 2; round++) begin
+      traffic_on = 1'b1;
+      fork
+        axi_traffic(1'b1);
+      join_none
+      while (accept_edge[8 + 5 * round] < 0)
+        at_drive();
+
+      // at a random point, then 20 ps before a clk_half edge with a request presented
+      if (round == 0) begin
+        cycles(pick(0, 23));
+        off_edge_delay();
+      end
+      else begin
+        do
+          at_sample();
+        while (!(half_edge(edge_count + 1) && (s_axi_awvalid || s_axi_wvalid || s_axi_arvalid)));
+        #(period_ns * 0.23);
+      end
+      trace("s_axi_aresetn asserted");
+      assert_axi_reset();
+      traffic_on = 1'b0;
+      wait_reset_length(1'b1, AXI_RESET_EDGES);
+      s_axi_aresetn = 1'b1;
+      trace("s_axi_aresetn released");
+      first_access_after_axi_reset();
+      trace("first access done");
+      expect_read(REG_CONTROL, 32'h0, "after s_axi_aresetn");
+      expect_read(REG_MASK_LOW, 32'hFFFF_FFFF, "after s_axi_aresetn");
+      expect_read(REG_SLOPE, 32'h0, "after s_axi_aresetn");
+      expect_read(REG_STRIDE, 32'h1, "after s_axi_aresetn");
+      reg_read(REG_STATUS, data);
+      if (data[3:2] !== 2'd1)
+        fail($sformatf("STATUS.ratio read %0d after s_axi_aresetn, the applied ratio 1 must stay", data[3:2]));
+    end
     pass_finish();
 
     // rst_n alone, asserted in each clk_core cycle of a clk_qtr period while eq_valid is high
@@ -364,10 +401,21 @@
       interrupt_core("workload", 14, 1'b0);
     end
 
-    // rst_n at sub-cycle offsets inside a window: no handshake while it is low
-    for (int step = 0; step < 4; step++) begin
+    // rst_n 20 ps before the clk_qtr edge at which the equalizer takes a word
+    phase_name = "rst_n just before an equalizer edge";
+    start = 3 + pick(0, 20);
+    while (word_index < start)
+      at_drive();
+    do
+      at_sample();
+    while (!(qtr_edge(edge_count + 1) && eq_valid));
+    #(period_ns * 0.23);
+    interrupt_core("workload", 14, 1'b0);
+
+    // rst_n at sub-cycle offsets inside a window, the last 20 ps before an edge: no handshake once it has acted
+    for (int step = 0; step < 5; step++) begin
       phase_name = $sformatf("rst_n inside a window, step %0d", step);
-      fraction = 0.1 + 0.25 * step;
+      fraction = (step < 4) ? 0.1 + 0.25 * step : 0.98;
       start = pick(1, HALF_POINTS - 2);
       while (!(sending_block >= 2 && words_taken == start))
         at_drive();
@@ -380,7 +428,7 @@
     while (accept_edge[3] < 0)
       at_drive();
     cycles(pick(0, 97));
-    #(period_ns * pick(5, 95) / 100.0);
+    off_edge_delay();
     interrupt_core("workload", 14, 1'b1);
     expect_read(REG_MASK_HIGH, 32'hFFFF_FFFF, "after both resets");
 
@@ -393,7 +441,7 @@
       axi_traffic(1'b0);
     join_none
     cycles(pick(10, 60));
-    #(period_ns * pick(5, 95) / 100.0);
+    off_edge_delay();
     assert_core_reset();
     pass_abort();
     while (rst_low_qtr_edges < 2)
@@ -590,16 +638,7 @@
     $finish;
   endtask
 
-  initial begin : main
-    string name;
-    if (!$value$plusargs("test=%s", name))
-      name = "workload";
-    test_name = name;
-    verbose = $test$plusargs("verbose");
-    keep_going = $test$plusargs("keep_going");
-    if ($value$plusargs("seed=%d", seed))
-      void'($urandom(seed));
-    power_on();
+  task automatic run_test(string name);
     case (name)
       "workload": test_workload();
       "ratio_1": test_single("ratio_1");
@@ -610,10 +649,32 @@
       "carry": test_carry();
       "returns": test_returns();
       "first_tau": test_first_tau();
+      "line": test_line();
+      "line_returns": test_line_returns();
       "idle": test_idle();
       "resets": test_resets();
       "axi": test_axi();
       default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // one run may chain tests, as in +test=first_tau+line, because sign-off takes at most twelve runs
+  initial begin : main
+    string name;
+    int from;
+    if (!$value$plusargs("test=%s", name))
+      name = "workload";
+    test_name = name;
+    verbose = $test$plusargs("verbose");
+    keep_going = $test$plusargs("keep_going");
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    power_on();
+    from = 0;
+    for (int i = 0; i <= name.len(); i++)
+      if (i == name.len() || name[i] == "+") begin
+        run_test(name.substr(from, i - 1));
+        from = i + 1;
+      end
     finish_run();
   end
