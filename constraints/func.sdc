@@ -72,12 +72,12 @@ set_output_delay {*}$half_outside -max 1000 $axi_outputs
 set_output_delay {*}$half_outside -min 0 $axi_outputs
 
 # resets
-# rst_n clears the first two stages of the root and clk_qtr reset synchronizers and forces smp_ready low at once.
+# rst_n clears the first two stages of the root and clk_qtr reset synchronizers.
 # Its release is retimed by the synchronizers, so only a bound of one root period is kept, and no removal check.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n asserts asynchronously, so it has no hold or removal requirement
 set_false_path -hold -from [get_ports rst_n]
-# s_axi_aresetn clears the clk_half reset synchronizer and forces the AXI ready and valid outputs low at once.
+# s_axi_aresetn clears the first two stages of the clk_half reset synchronizer.
 # Its release is retimed by the synchronizer, so only a bound of one clk_half period is kept.
 set_max_delay 2000 -ignore_clock_latency -from [get_ports s_axi_aresetn]
 # s_axi_aresetn asserts asynchronously, so it has no hold or removal requirement

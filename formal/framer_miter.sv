@@ -1,7 +1,6 @@
 module framer_miter (
   input logic        clk_root,
   input logic        root_reset_n,
-  input logic        root_ready_allow,
   input logic        div_terminal,
   input logic [39:0] smp_data,
   input logic        smp_valid,
@@ -10,6 +9,7 @@ module framer_miter (
   input logic [63:0] cfg_mask,
   input logic [15:0] cfg_slope,
   input logic [6:0]  cfg_stride,
+  input logic [6:0]  cfg_position,
   input logic        pipe_busy
 );
 
@@ -28,7 +28,8 @@ module framer_miter (
     logic [1:0]  frame_ratio;
     logic [63:0] frame_mask;
     logic [15:0] frame_slope;
-    logic [6:0]  frame_stride;
+    logic [6:0]  frame_steps;
+    logic        frame_lead;
     logic        busy;
   } outputs_t;
 
@@ -38,7 +39,6 @@ module framer_miter (
   rsmp_framer gold (
     .clk_root(clk_root),
     .root_reset_n(root_reset_n),
-    .root_ready_allow(root_ready_allow),
     .div_terminal(div_terminal),
     .smp_data(smp_data),
     .smp_valid(smp_valid),
@@ -48,6 +48,7 @@ module framer_miter (
     .cfg_mask(cfg_mask),
     .cfg_slope(cfg_slope),
     .cfg_stride(cfg_stride),
+    .cfg_position(cfg_position),
     .cfg_take(gold_out.cfg_take),
     .applied_ratio(gold_out.applied_ratio),
     .pipe_busy(pipe_busy),
@@ -62,14 +63,14 @@ module framer_miter (
     .frame_ratio(gold_out.frame_ratio),
     .frame_mask(gold_out.frame_mask),
     .frame_slope(gold_out.frame_slope),
-    .frame_stride(gold_out.frame_stride),
+    .frame_steps(gold_out.frame_steps),
+    .frame_lead(gold_out.frame_lead),
     .busy(gold_out.busy)
   );
 
   rsmp_framer_mutant mutant (
     .clk_root(clk_root),
     .root_reset_n(root_reset_n),
-    .root_ready_allow(root_ready_allow),
     .div_terminal(div_terminal),
     .smp_data(smp_data),
     .smp_valid(smp_valid),
@@ -79,6 +80,7 @@ module framer_miter (
     .cfg_mask(cfg_mask),
     .cfg_slope(cfg_slope),
     .cfg_stride(cfg_stride),
+    .cfg_position(cfg_position),
     .cfg_take(mutant_out.cfg_take),
     .applied_ratio(mutant_out.applied_ratio),
     .pipe_busy(pipe_busy),
@@ -93,7 +95,8 @@ module framer_miter (
     .frame_ratio(mutant_out.frame_ratio),
     .frame_mask(mutant_out.frame_mask),
     .frame_slope(mutant_out.frame_slope),
-    .frame_stride(mutant_out.frame_stride),
+    .frame_steps(mutant_out.frame_steps),
+    .frame_lead(mutant_out.frame_lead),
     .busy(mutant_out.busy)
   );
 
@@ -177,7 +180,8 @@ module framer_miter (
     assert (gold_out.frame_ratio == mutant_out.frame_ratio);
     assert (gold_out.frame_mask == mutant_out.frame_mask);
     assert (gold_out.frame_slope == mutant_out.frame_slope);
-    assert (gold_out.frame_stride == mutant_out.frame_stride);
+    assert (gold_out.frame_steps == mutant_out.frame_steps);
+    assert (gold_out.frame_lead == mutant_out.frame_lead);
     assert (gold_out.busy == mutant_out.busy);
   end
 

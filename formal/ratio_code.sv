@@ -390,7 +390,8 @@ module ratio_code_engines #(
   input logic [1:0]  frame_ratio,
   input logic [63:0] frame_mask,
   input logic [15:0] frame_slope,
-  input logic [6:0]  frame_stride,
+  input logic [6:0]  frame_steps,
+  input logic        frame_lead,
   input logic [23:0] return_sum
 );
 
@@ -405,7 +406,8 @@ module ratio_code_engines #(
   logic [1:0]  bin_ratio;
   logic [63:0] bin_mask;
   logic [15:0] bin_slope;
-  logic [6:0]  bin_stride;
+  logic [6:0]  bin_steps;
+  logic        bin_lead;
   logic        map_valid;
   logic        map_first;
   logic        map_last;
@@ -414,7 +416,8 @@ module ratio_code_engines #(
   logic [27:0] map_data1;
   logic [1:0]  map_ratio;
   logic [15:0] map_slope;
-  logic [6:0]  map_stride;
+  logic [6:0]  map_steps;
+  logic        map_lead;
   logic        rot_valid;
   logic        rot_first;
   logic        rot_last;
@@ -445,7 +448,8 @@ module ratio_code_engines #(
     .frame_ratio(frame_ratio),
     .frame_mask(frame_mask),
     .frame_slope(frame_slope),
-    .frame_stride(frame_stride),
+    .frame_steps(frame_steps),
+    .frame_lead(frame_lead),
     .bin_valid(bin_valid),
     .bin_first(bin_first),
     .bin_last(bin_last),
@@ -455,7 +459,8 @@ module ratio_code_engines #(
     .bin_ratio(bin_ratio),
     .bin_mask(bin_mask),
     .bin_slope(bin_slope),
-    .bin_stride(bin_stride),
+    .bin_steps(bin_steps),
+    .bin_lead(bin_lead),
     .busy(fft_busy)
   );
 
@@ -471,7 +476,8 @@ module ratio_code_engines #(
     .bin_ratio(bin_ratio),
     .bin_mask(bin_mask),
     .bin_slope(bin_slope),
-    .bin_stride(bin_stride),
+    .bin_steps(bin_steps),
+    .bin_lead(bin_lead),
     .map_valid(map_valid),
     .map_first(map_first),
     .map_last(map_last),
@@ -480,7 +486,8 @@ module ratio_code_engines #(
     .map_data1(map_data1),
     .map_ratio(map_ratio),
     .map_slope(map_slope),
-    .map_stride(map_stride),
+    .map_steps(map_steps),
+    .map_lead(map_lead),
     .busy(mapper_busy)
   );
 
@@ -495,7 +502,8 @@ module ratio_code_engines #(
     .map_data1(map_data1),
     .map_ratio(map_ratio),
     .map_slope(map_slope),
-    .map_stride(map_stride),
+    .map_steps(map_steps),
+    .map_lead(map_lead),
     .return_sum(return_sum),
     .phase_clipped(),
     .rot_valid(rot_valid),
@@ -760,7 +768,7 @@ module ratio_code_engines #(
       assert (u_fft.occupancy[1:0] == u_fft.write_pointer - u_fft.read_pointer);
       for (int i = 0; i < 4; i++) begin
         if (fft_written[i])
-          assert (u_fft.descriptors[i][88:87] != 2'd3);
+          assert (u_fft.descriptors[i][89:88] != 2'd3);
         if (3'(i) < u_fft.occupancy)
           assert (fft_written[2'(u_fft.read_pointer + 2'(i))]);
       end
@@ -799,7 +807,7 @@ module ratio_code_engines #(
       // every block in the engines has the ratio of the last block in, because a ratio change waits for them to drain
       for (int i = 0; i < 4; i++) begin
         if (3'(i) < u_fft.occupancy)
-          assert (u_fft.descriptors[2'(u_fft.read_pointer + 2'(i))][88:87] == last_ratio);
+          assert (u_fft.descriptors[2'(u_fft.read_pointer + 2'(i))][89:88] == last_ratio);
         if (3'(i) < u_ifft.occupancy)
           assert (u_ifft.descriptors[2'(u_ifft.read_pointer + 2'(i))][4:3] == last_ratio);
       end

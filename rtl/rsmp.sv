@@ -47,11 +47,8 @@ module rsmp (
   logic [1:0]  div_count;
   logic        div_terminal;
   logic        root_reset_n;
-  logic        root_ready_allow;
   logic        qtr_reset_n;
-  logic        qtr_ready_allow;
   logic        half_reset_n;
-  logic        half_ready_allow;
 
   // configuration and status
   logic        cfg_pending;
@@ -59,6 +56,7 @@ module rsmp (
   logic [63:0] cfg_mask;
   logic [15:0] cfg_slope;
   logic [6:0]  cfg_stride;
+  logic [6:0]  cfg_position;
   logic        cfg_take;
   logic [1:0]  applied_ratio;
   logic        phase_clipped;
@@ -87,7 +85,8 @@ module rsmp (
   logic [1:0]  frame_ratio;
   logic [63:0] frame_mask;
   logic [15:0] frame_slope;
-  logic [6:0]  frame_stride;
+  logic [6:0]  frame_steps;
+  logic        frame_lead;
 
   // forward engine to bin mapper
   logic        bin_valid;
@@ -99,7 +98,8 @@ module rsmp (
   logic [1:0]  bin_ratio;
   logic [63:0] bin_mask;
   logic [15:0] bin_slope;
-  logic [6:0]  bin_stride;
+  logic [6:0]  bin_steps;
+  logic        bin_lead;
 
   // bin mapper to ramp
   logic        map_valid;
@@ -110,7 +110,8 @@ module rsmp (
   logic [27:0] map_data1;
   logic [1:0]  map_ratio;
   logic [15:0] map_slope;
-  logic [6:0]  map_stride;
+  logic [6:0]  map_steps;
+  logic        map_lead;
 
   // ramp to inverse engine
   logic        rot_valid;
@@ -142,8 +143,8 @@ module rsmp (
   assign pipe_busy = fft_busy | mapper_busy | ramp_busy | ifft_busy | reorder_busy | gearbox_busy;
   assign status_busy = framer_busy | pipe_busy;
 
-  // eq_valid falls as soon as rst_n is asserted, ahead of the synchronous reset of the gearbox
-  assign eq_valid = qtr_ready_allow & gearbox_valid;
+  // eq_valid falls at the clk_qtr edge before the one at which the gearbox enters reset
+  assign eq_valid = qtr_reset_n & gearbox_valid;
 
   // scan chains are stitched after placement
   assign scan_out = 8'd0;
@@ -164,17 +165,13 @@ module rsmp (
     .div_count(div_count),
     .div_terminal(div_terminal),
     .root_reset_n(root_reset_n),
-    .root_ready_allow(root_ready_allow),
     .qtr_reset_n(qtr_reset_n),
-    .qtr_ready_allow(qtr_ready_allow),
-    .half_reset_n(half_reset_n),
-    .half_ready_allow(half_ready_allow)
+    .half_reset_n(half_reset_n)
   );
 
   rsmp_regs u_regs (
     .clk_half(clk_half),
     .half_reset_n(half_reset_n),
-    .half_ready_allow(half_ready_allow),
     .clk_root(clk_root),
     .root_reset_n(root_reset_n),
     .s_axi_awaddr(s_axi_awaddr),
@@ -199,6 +196,7 @@ module rsmp (
     .cfg_mask(cfg_mask),
     .cfg_slope(cfg_slope),
     .cfg_stride(cfg_stride),
+    .cfg_position(cfg_position),
     .cfg_take(cfg_take),
     .status_ratio(applied_ratio),
     .status_busy(status_busy),
@@ -209,7 +207,6 @@ module rsmp (
   rsmp_framer u_framer (
     .clk_root(clk_root),
     .root_reset_n(root_reset_n),
-    .root_ready_allow(root_ready_allow),
     .div_terminal(div_terminal),
     .smp_data(smp_data),
     .smp_valid(smp_valid),
@@ -219,6 +216,7 @@ module rsmp (
     .cfg_mask(cfg_mask),
     .cfg_slope(cfg_slope),
     .cfg_stride(cfg_stride),
+    .cfg_position(cfg_position),
     .cfg_take(cfg_take),
     .applied_ratio(applied_ratio),
     .pipe_busy(pipe_busy),
@@ -233,7 +231,8 @@ module rsmp (
     .frame_ratio(frame_ratio),
     .frame_mask(frame_mask),
     .frame_slope(frame_slope),
-    .frame_stride(frame_stride),
+    .frame_steps(frame_steps),
+    .frame_lead(frame_lead),
     .busy(framer_busy)
   );
 
@@ -248,7 +247,8 @@ module rsmp (
     .frame_ratio(frame_ratio),
     .frame_mask(frame_mask),
     .frame_slope(frame_slope),
-    .frame_stride(frame_stride),
+    .frame_steps(frame_steps),
+    .frame_lead(frame_lead),
     .bin_valid(bin_valid),
     .bin_first(bin_first),
     .bin_last(bin_last),
@@ -258,7 +258,8 @@ module rsmp (
     .bin_ratio(bin_ratio),
     .bin_mask(bin_mask),
     .bin_slope(bin_slope),
-    .bin_stride(bin_stride),
+    .bin_steps(bin_steps),
+    .bin_lead(bin_lead),
     .busy(fft_busy)
   );
 
@@ -274,7 +275,8 @@ module rsmp (
     .bin_ratio(bin_ratio),
     .bin_mask(bin_mask),
     .bin_slope(bin_slope),
-    .bin_stride(bin_stride),
+    .bin_steps(bin_steps),
+    .bin_lead(bin_lead),
     .map_valid(map_valid),
     .map_first(map_first),
     .map_last(map_last),
@@ -283,7 +285,8 @@ module rsmp (
     .map_data1(map_data1),
     .map_ratio(map_ratio),
     .map_slope(map_slope),
-    .map_stride(map_stride),
+    .map_steps(map_steps),
+    .map_lead(map_lead),
     .busy(mapper_busy)
   );
 
@@ -298,7 +301,8 @@ module rsmp (
     .map_data1(map_data1),
     .map_ratio(map_ratio),
     .map_slope(map_slope),
-    .map_stride(map_stride),
+    .map_steps(map_steps),
+    .map_lead(map_lead),
     .return_sum(return_sum),
     .phase_clipped(phase_clipped),
     .rot_valid(rot_valid),

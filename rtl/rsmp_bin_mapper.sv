@@ -12,7 +12,8 @@ module rsmp_bin_mapper
   input  logic [1:0]  bin_ratio,
   input  logic [63:0] bin_mask,
   input  logic [15:0] bin_slope,
-  input  logic [6:0]  bin_stride,
+  input  logic [6:0]  bin_steps,
+  input  logic        bin_lead,
   output logic        map_valid,
   output logic        map_first,
   output logic        map_last,
@@ -21,7 +22,8 @@ module rsmp_bin_mapper
   output logic [27:0] map_data1,
   output logic [1:0]  map_ratio,
   output logic [15:0] map_slope,
-  output logic [6:0]  map_stride,
+  output logic [6:0]  map_steps,
+  output logic        map_lead,
   output logic        busy
 );
 
@@ -39,7 +41,8 @@ module rsmp_bin_mapper
   logic [1:0]  write_ratio;
   logic [63:0] write_mask;
   logic [15:0] write_slope;
-  logic [6:0]  write_stride;
+  logic [6:0]  write_steps;
+  logic        write_lead;
   logic        block_end;
 
   assign block_end = bin_valid && bin_last;
@@ -51,7 +54,8 @@ module rsmp_bin_mapper
       write_ratio <= RATIO_4_3;
       write_mask <= '1;
       write_slope <= 16'd0;
-      write_stride <= 7'd1;
+      write_steps <= 7'd1;
+      write_lead <= 1'b1;
     end else begin
       if (block_end) begin
         writing <= 1'b0;
@@ -63,7 +67,8 @@ module rsmp_bin_mapper
         write_ratio <= bin_ratio;
         write_mask <= bin_mask;
         write_slope <= bin_slope;
-        write_stride <= bin_stride;
+        write_steps <= bin_steps;
+        write_lead <= bin_lead;
       end
     end
   end
@@ -95,7 +100,8 @@ module rsmp_bin_mapper
       read_ratio <= RATIO_4_3;
       read_mask <= '1;
       map_slope <= 16'd0;
-      map_stride <= 7'd1;
+      map_steps <= 7'd1;
+      map_lead <= 1'b1;
     end else begin
       if (block_end) begin
         reading <= 1'b1;
@@ -107,7 +113,8 @@ module rsmp_bin_mapper
         read_ratio <= write_ratio;
         read_mask <= write_mask;
         map_slope <= write_slope;
-        map_stride <= write_stride;
+        map_steps <= write_steps;
+        map_lead <= write_lead;
       end else if (reading) begin
         reading <= (read_bin != read_last);
         read_bin <= read_bin + 5'd1;

@@ -14,11 +14,8 @@ module rsmp_clocks (
   output logic [1:0] div_count,
   output logic       div_terminal,
   output logic       root_reset_n,
-  output logic       root_ready_allow,
   output logic       qtr_reset_n,
-  output logic       qtr_ready_allow,
-  output logic       half_reset_n,
-  output logic       half_ready_allow
+  output logic       half_reset_n
 );
 
   logic [1:0] count_q;
@@ -102,7 +99,6 @@ module rsmp_clocks (
     .clk(clk_root),
     .reset_in_n(rst_n),
     .scan_mode(scan_mode),
-    .ready_allow(root_ready_allow),
     .reset_n(root_reset_n)
   );
 
@@ -110,7 +106,6 @@ module rsmp_clocks (
     .clk(clk_qtr),
     .reset_in_n(rst_n),
     .scan_mode(scan_mode),
-    .ready_allow(qtr_ready_allow),
     .reset_n(qtr_reset_n)
   );
 
@@ -118,7 +113,6 @@ module rsmp_clocks (
     .clk(clk_half),
     .reset_in_n(s_axi_aresetn),
     .scan_mode(scan_mode),
-    .ready_allow(half_ready_allow),
     .reset_n(half_reset_n)
   );
 

@@ -12,7 +12,8 @@ module rsmp_fft
   input  logic [1:0] frame_ratio,
   input  logic [63:0] frame_mask,
   input  logic [15:0] frame_slope,
-  input  logic [6:0] frame_stride,
+  input  logic [6:0] frame_steps,
+  input  logic frame_lead,
   output logic bin_valid,
   output logic bin_first,
   output logic bin_last,
@@ -22,12 +23,13 @@ module rsmp_fft
   output logic [1:0] bin_ratio,
   output logic [63:0] bin_mask,
   output logic [15:0] bin_slope,
-  output logic [6:0] bin_stride,
+  output logic [6:0] bin_steps,
+  output logic bin_lead,
   output logic busy
 );
 
   localparam int POINTS = HALF_POINTS;
-  localparam int DESCRIPTOR_BITS = 2 + 64 + 16 + 7;
+  localparam int DESCRIPTOR_BITS = 2 + 64 + 16 + 7 + 1;
 
   // per lane position: {no twiddle, W_N^k, k}
   function automatic logic [32*30-1:0] build_combine_table();
@@ -308,7 +310,7 @@ module rsmp_fft
 
   always_ff @(posedge clk) begin
     if (push)
-      descriptors[write_pointer] <= {frame_ratio, frame_mask, frame_slope, frame_stride};
+      descriptors[write_pointer] <= {frame_ratio, frame_mask, frame_slope, frame_steps, frame_lead};
   end
 
   always_ff @(posedge clk) begin
@@ -325,7 +327,7 @@ module rsmp_fft
     end
   end
 
-  assign {bin_ratio, bin_mask, bin_slope, bin_stride} = descriptors[read_pointer];
+  assign {bin_ratio, bin_mask, bin_slope, bin_steps, bin_lead} = descriptors[read_pointer];
   assign busy = occupancy != 3'd0;
 
 endmodule

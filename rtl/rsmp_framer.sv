@@ -3,7 +3,6 @@ module rsmp_framer
 (
   input  logic        clk_root,
   input  logic        root_reset_n,
-  input  logic        root_ready_allow,
   input  logic        div_terminal,
   input  logic [39:0] smp_data,
   input  logic        smp_valid,
@@ -13,6 +12,7 @@ module rsmp_framer
   input  logic [63:0] cfg_mask,
   input  logic [15:0] cfg_slope,
   input  logic [6:0]  cfg_stride,
+  input  logic [6:0]  cfg_position,
   output logic        cfg_take,
   output logic [1:0]  applied_ratio,
   input  logic        pipe_busy,
@@ -27,7 +27,8 @@ module rsmp_framer
   output logic [1:0]  frame_ratio,
   output logic [63:0] frame_mask,
   output logic [15:0] frame_slope,
-  output logic [6:0]  frame_stride,
+  output logic [6:0]  frame_steps,
+  output logic        frame_lead,
   output logic        busy
 );
 
@@ -64,6 +65,7 @@ module rsmp_framer
   logic [63:0] applied_mask;
   logic [15:0] applied_slope;
   logic [6:0]  applied_stride;
+  logic [6:0]  applied_position;
 
   // slot sequencer
   logic       running;
@@ -115,11 +117,13 @@ module rsmp_framer
       applied_mask <= '1;
       applied_slope <= 16'd0;
       applied_stride <= 7'd1;
+      applied_position <= 7'd0;
     end else if (opening && cfg_take) begin
       applied_ratio_q <= cfg_ratio;
       applied_mask <= cfg_mask;
       applied_slope <= cfg_slope;
       applied_stride <= cfg_stride;
+      applied_position <= cfg_position;
     end
   end
 
@@ -189,7 +193,8 @@ module rsmp_framer
     end
   end
 
-  assign smp_ready = ready && root_ready_allow;
+  // ready falls at the root edge before the one at which the framer enters reset, so no word is taken into reset
+  assign smp_ready = ready && root_reset_n;
 
   // block store
   logic [39:0] in_data;
@@ -314,17 +319,24 @@ module rsmp_framer
   end
 
   // block descriptor, copied at every slot start because the next window may take a new set at that edge
+  // The first block after reset takes position + 1 line steps from tau 0, and every later block the stride.
+  logic started;
+
   always_ff @(posedge clk_root) begin
     if (!root_reset_n) begin
+      started <= 1'b0;
       frame_ratio <= RATIO_4_3;
       frame_mask <= '1;
       frame_slope <= 16'd0;
-      frame_stride <= 7'd1;
+      frame_steps <= 7'd1;
+      frame_lead <= 1'b1;
     end else if (window_end) begin
+      started <= started || complete;
       frame_ratio <= applied_ratio_q;
       frame_mask <= applied_mask;
       frame_slope <= applied_slope;
-      frame_stride <= applied_stride;
+      frame_steps <= started ? applied_stride : applied_position + 7'd1;
+      frame_lead <= (applied_position == 7'd0);
     end
   end
 

@@ -12,7 +12,8 @@ module rsmp_ramp
   input  logic [27:0] map_data1,
   input  logic [1:0]  map_ratio,
   input  logic [15:0] map_slope,
-  input  logic [6:0]  map_stride,
+  input  logic [6:0]  map_steps,
+  input  logic        map_lead,
   input  logic [23:0] return_sum,
   output logic        phase_clipped,
   output logic        rot_valid,
@@ -173,18 +174,20 @@ module rsmp_ramp
   logic [55:0] bins_in;
   logic [1:0]  ratio_in;
   logic [15:0] slope_in;
-  logic [6:0]  stride_in;
+  logic [6:0]  steps_in;
+  logic        lead_in;
   logic [23:0] returns_in;
 
   always_ff @(posedge clk) begin
     bins_in <= {map_data1, map_data0};
     ratio_in <= map_ratio;
     slope_in <= map_slope;
-    stride_in <= map_stride;
+    steps_in <= map_steps;
+    lead_in <= map_lead;
     returns_in <= return_sum;
   end
 
-  // tau in one carry-save sum of the stride partial products, the previous tau and the returns
+  // tau in one carry-save sum of the line-step partial products, the previous tau and the returns
   logic signed [15:0] tau;
   logic signed [24:0] phase_step;
   logic        [1:0]  block_ratio;
@@ -194,7 +197,7 @@ module rsmp_ramp
   always_comb begin
     tau_rows = '0;
     for (int bit_index = 0; bit_index < 7; bit_index++) begin
-      tau_rows[36*bit_index +: 16] = {16{stride_in[bit_index]}} & (slope_in << bit_index);
+      tau_rows[36*bit_index +: 16] = {16{steps_in[bit_index]}} & (slope_in << bit_index);
     end
     tau_rows[36*7 +: 16] = tau;
     tau_rows[36*8 +: 16] = returns_in[15:0];
@@ -220,13 +223,14 @@ module rsmp_ramp
   end
 
   // the carry is needed only with the first rotated bin, so its adders each get a cycle
+  // Only the block at position 0 of its line's slot counts the returns in its step from the line's preceding block.
   logic signed [15:0] block_slope;
   logic signed [23:0] block_returns;
 
   always_ff @(posedge clk) begin
     if (stage_first[0]) begin
       block_slope <= slope_in;
-      block_returns <= returns_in;
+      block_returns <= lead_in ? returns_in : 24'd0;
       block_ratio <= ratio_in;
     end
     if (stage_first[1]) begin

@@ -3,7 +3,6 @@ module rsmp_regs
 (
   input  logic        clk_half,
   input  logic        half_reset_n,
-  input  logic        half_ready_allow,
   input  logic        clk_root,
   input  logic        root_reset_n,
 
@@ -30,6 +29,7 @@ module rsmp_regs
   output logic [63:0] cfg_mask,
   output logic [15:0] cfg_slope,
   output logic [6:0]  cfg_stride,
+  output logic [6:0]  cfg_position,
   input  logic        cfg_take,
 
   input  logic [1:0]  status_ratio,
@@ -70,6 +70,7 @@ module rsmp_regs
   logic [63:0] mask_q;
   logic [15:0] slope_q;
   logic [6:0]  stride_q;
+  logic [6:0]  position_q;
 
   // status on the root
   logic        busy_q;
@@ -94,13 +95,13 @@ module rsmp_regs
   logic        rvalid_next;
   logic [31:0] read_value;
 
-  // ports, held low while the domain is in reset
-  assign s_axi_awready = half_ready_allow & awready_q;
-  assign s_axi_wready = half_ready_allow & wready_q;
-  assign s_axi_bvalid = half_ready_allow & bvalid_q;
+  // ports, low from the clk_half edge before the one at which the domain enters reset
+  assign s_axi_awready = half_reset_n & awready_q;
+  assign s_axi_wready = half_reset_n & wready_q;
+  assign s_axi_bvalid = half_reset_n & bvalid_q;
   assign s_axi_bresp = 2'b00;
-  assign s_axi_arready = half_ready_allow & arready_q;
-  assign s_axi_rvalid = half_ready_allow & rvalid_q;
+  assign s_axi_arready = half_reset_n & arready_q;
+  assign s_axi_rvalid = half_reset_n & rvalid_q;
   assign s_axi_rdata = rdata_q;
   assign s_axi_rresp = 2'b00;
 
@@ -169,6 +170,7 @@ module rsmp_regs
       mask_q <= '1;
       slope_q <= '0;
       stride_q <= 7'd1;
+      position_q <= 7'd0;
     end else if (write_fire) begin
       case (write_word)
         ADDRESS_RATIO: begin
@@ -201,6 +203,9 @@ module rsmp_regs
           if (write_strb[0]) begin
             stride_q <= write_data[6:0];
           end
+          if (write_strb[1]) begin
+            position_q <= write_data[14:8];
+          end
         end
         default: begin
         end
@@ -228,6 +233,7 @@ module rsmp_regs
   assign cfg_mask = mask_q;
   assign cfg_slope = slope_q;
   assign cfg_stride = stride_q;
+  assign cfg_position = position_q;
 
   // sticky status. clear_q spans two root cycles, so only its first one clears, and an event in that cycle wins
   assign clear_status = clear_q & ~clear_seen_q;
@@ -265,7 +271,7 @@ module rsmp_regs
       ADDRESS_MASK_LOW: read_value = mask_q[31:0];
       ADDRESS_MASK_HIGH: read_value = mask_q[63:32];
       ADDRESS_SLOPE: read_value = {16'd0, slope_q};
-      ADDRESS_STRIDE: read_value = {25'd0, stride_q};
+      ADDRESS_STRIDE: read_value = {17'd0, position_q, 1'b0, stride_q};
       ADDRESS_STATUS: read_value = {26'd0, dropped_q, clipped_q, status_ratio, busy_q, apply_q};
       ADDRESS_IDENT: read_value = IDENT;
       default: read_value = 32'd0;

@@ -2,7 +2,6 @@ module rsmp_reset_sync (
   input  logic clk,
   input  logic reset_in_n,
   input  logic scan_mode,
-  output logic ready_allow,
   output logic reset_n
 );
 
@@ -36,7 +35,6 @@ module rsmp_reset_sync (
   end
 
   // scan bypass
-  assign ready_allow = scan_mode ? reset_in_n : allow_sync;
   assign reset_n = scan_mode ? reset_in_n : reset_sync;
 
 endmodule
