@@ -20,7 +20,7 @@ Results
 -------
 
 The arithmetic adds 0.63 to 0.84 LSB RMS (-53 dB at worst) and never
-more than 3.9 LSB. Most of it comes from the 14-bit bins, which hold the
+more than 3.9 LSB on these inputs. Most of it comes from the 14-bit bins, which hold the
 forward output at 1/8 of the DFT, and from the 14-bit ramp output.
 
 The method error is larger and sets the accuracy of the slice. For the
@@ -545,3 +545,57 @@ largest error within two input samples of the impulse.
      - 23
      - 6.6
      - 2.4
+
+Shared line
+-----------
+
+S model slices share a line in turns at ratio 4/3, each with stride S and its own
+position, all reset together and given the same return sum in each slot. A
+single slice that takes every block of the line, with each slot's sum given to
+the slot's block at position 0, is the reference. Every kept output of every
+line block is compared. The sums are drawn from -6,000 to +6,000 LSB in 30% of
+the slots (numpy default generator, seed 20242 onwards).
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - slices
+     - line blocks
+     - slope (LSB a block)
+     - slots with a return
+     - blocks with a carry
+     - outputs compared
+     - outputs that differ
+   * - 48
+     - 40
+     - 2400
+     - 63
+     - 22
+     - 4
+     - 115202
+     - 0
+   * - 48
+     - 4
+     - 360
+     - 2937
+     - 32
+     - 17
+     - 17297
+     - 0
+   * - 36
+     - 40
+     - 2400
+     - 63
+     - 18
+     - 4
+     - 76802
+     - 0
+   * - 36
+     - 4
+     - 360
+     - 2937
+     - 25
+     - 16
+     - 11536
+     - 0

@@ -161,18 +161,28 @@ so, and the item is listed in ``signoff/pending``.
        the line's; a third of the outputs use a false overlap, and every slice
        applies the line's carry.
      - serious
-     - The distributor sends every block whole, overlap included. The carry
-       is taken against the line's preceding block (slope and stride
-       registers).
-     - Every bench run delivers whole blocks; ``+test=carry`` includes a
-       stride above one.
+     - The distributor sends every block whole, overlap included. The
+       line's slices share one reset and one return stream. A slice's first
+       block after reset takes its position + 1 line steps and every later
+       block the stride's, and only the block at position 0 counts the
+       slot's returns in its step, so the carry is taken against the line's
+       preceding block (slope, stride and position registers).
+     - Every bench run delivers whole blocks; ``+test=line`` and
+       ``+test=line_returns`` run the RTL at one position of a line whose
+       other slices are the model, after a common reset and with returns;
+       the model's own test and the accuracy report's shared line compare a
+       line of model slices with one slice that takes every block.
    * - S2
      - An asynchronously asserted reset into synchronous logic can clear the
        staged mask before the apply bit and corrupt the applied set.
      - serious
-     - Each domain's reset asserts and releases on its clock; the
-       asynchronous output only forces ready outputs low.
-     - ``+test=resets``; the race itself is below what a zero-delay bench
+     - Each domain's reset asserts and releases on its clock, and also
+       holds the domain's ready and valid outputs low, so they fall right
+       after the edge before the one at which the domain enters reset.
+     - ``+test=resets``, which also checks that ``smp_ready``, ``eq_valid``
+       and the AXI ready and valid outputs change only at edges of their
+       clocks with the resets asserted mid-cycle; the race itself is below
+       what a zero-delay bench
        shows, so the structure is held by the crossings check at sign-off.
    * - S3
      - A later ``div_sync`` out of phase moves one slice's clk_qtr against

@@ -415,11 +415,16 @@ on the block by a two-bit counter without reset, which enables the root gates
 of the divided clocks, and every slice of the resampler must divide in the
 same phase. The ``div_sync`` strobe of the reset sequence sets that phase:
 
-1. Assert ``rst_n`` and ``s_axi_aresetn``. Both assert asynchronously. At
-   power-up both must be asserted, because the staged registers and the apply
-   bit have no other reset and the first window after ``rst_n`` is released
-   applies them. Later, ``rst_n`` alone may be asserted, which keeps the
-   staged registers.
+1. Assert ``rst_n`` and ``s_axi_aresetn``, at any time. Each domain enters
+   reset at the third edge of its own clock after the assertion, and its ready
+   and valid outputs fall right after the second, so a neighbour that keeps
+   running samples them as timed outputs. At power-up both must be asserted,
+   because the staged registers and the apply bit have no other reset and the
+   first window after ``rst_n`` is released applies them. Later, ``rst_n``
+   alone may be asserted while the distributor and the equalizer keep running.
+   It keeps the staged registers, and a pending apply unless a window takes it
+   before the reset acts, so software applies its set again unless
+   CONTROL.apply still reads 1.
 2. At least four ``clk_core`` cycles later, pulse ``div_sync`` high for one
    ``clk_core`` cycle, at the same edge for every slice. It clears the counter
    at the next edge.
@@ -442,6 +447,13 @@ first, or clk_half and clk_qtr move against the neighbouring slices.
 ``s_axi_aresetn`` released before the first strobe leaves the AXI4-Lite
 outputs unknown until the strobe in a four-state simulation. The interface
 description gives what each reset clears and the first window after it.
+
+The slices that share a line in turns get one ``rst_n`` and one reset
+sequence, and software writes each slice's set (the line's stride and slope,
+the slice's position) and apply after ``s_axi_aresetn`` is released and while
+``rst_n`` is still asserted. The slots of the line's slices then coincide, and
+the line starts at one phase. The clock recovery drives one
+``tph_phase`` and ``tph_valid`` to all slices of the line.
 
 In shift mode the tester holds ``scan_mode`` and ``scan_en`` high, holds
 ``rst_n`` and ``s_axi_aresetn`` high, and clocks the eight chains on
@@ -818,9 +830,10 @@ all 448,298 pins of route-12's netlist.
 Spare cells
 -----------
 
-Release 1.3 holds groups of spare cells for metal-only fixes, placed in the
-fill of release 1.2's routed database (their number and places in the run
-record of the stage). Their kinds, threshold voltage and
+The block handed over holds no spare cells. Release 1.3, not signed off,
+held groups of spare cells for metal-only fixes, placed in the fill of
+release 1.2's routed database at commit af733b4 (their number and places in
+the run record of the stage). Their kinds, threshold voltage and
 spread are in the specification's section on ECO readiness. ``make handoff``
 copies the spare list, ``rsmp_spares.csv``, with one row for each spare and
 tie cell: group, instance, master, lower left corner in um, orientation and

@@ -140,7 +140,10 @@ clk_core edge where ``smp_valid`` and ``smp_ready`` are both high.
 
 The distributor sends each block whole: N samples (N/2 words), of which the
 first 12 repeat the last 12 of the line's preceding block. The slice opens one
-input window per slot. ``smp_ready`` is high in the first cycle of a window.
+input window per slot. For a slot that starts at clk_core edge S, ``smp_ready``
+rises right after edge S-N/2, and the block's words are transferred at edges
+S-N/2+1 to S. The last word is taken at the slot start, which after a reset or
+a ratio change is a terminal count of the divider.
 
 - A block starts only in the first cycle of a window. If ``smp_valid`` is high
   there, ``smp_ready`` stays high for the N/2 cycles of the window and the
@@ -156,8 +159,9 @@ window opens in the cycle after the last word of a block, so ``smp_ready``
 stays high. At ratio 4/3 there are T - N/2 cycles with ``smp_ready`` low
 between windows. While ``rst_n`` is asserted, while the first window after
 reset has not opened, and while a ratio change waits for the pipeline to drain,
-``smp_ready`` is low. It falls at once when ``rst_n`` is asserted, so no
-transfer completes while the framer is in reset.
+``smp_ready`` is low. After ``rst_n`` is asserted, ``smp_ready`` falls right
+after the second clk_core edge and the framer enters reset at the third, so no
+transfer completes into the framer while it is in reset.
 
 Equalizer output
 ----------------
@@ -166,8 +170,9 @@ Equalizer output
 each as {Q, I} of 10 bits. It is valid for one clk_qtr cycle at each clk_qtr
 edge where ``eq_valid`` is high, and the equalizer takes it at that edge with no
 back-pressure. Kept samples are packed in order with no padding; samples that
-do not fill a word wait for the next block. ``eq_valid`` is low while ``rst_n``
-is asserted and after reset until the first word is complete.
+do not fill a word wait for the next block. After ``rst_n`` is asserted,
+``eq_valid`` falls right after the second clk_qtr edge, and it stays low until
+the first word after the release is complete.
 
 Timing-phase return
 -------------------
@@ -179,17 +184,32 @@ next block boundary of the ramp, as the specification's schedule gives: a return
 sampled at or before the last clk_qtr edge at or before S+H of a block's slot
 goes to that block. Returns are summed while the slice is idle and go to the
 next block. At N = 36 and ratios 2/3 and 1 a slot holds four or five clk_qtr
-edges, so a block in the slot right after its predecessor can take at most
-131,068 in returns, and a larger sum needs an empty slot before the block. While ``rst_n`` is asserted ``tph_*`` is ignored and the sum is
-cleared. Returns are summed again from the fourth clk_qtr edge after ``rst_n``
-is released; the testbench sends none in the first 24 clk_core cycles.
+edges, so blocks in consecutive slots take the returns of four and five clk_qtr
+edges in turn, at most 131,068 and 163,835, and a larger sum needs an empty
+slot before the block. While the clk_qtr domain is in reset ``tph_*`` is
+ignored and the sum is cleared. Returns are summed again from the fifth clk_qtr
+edge after ``rst_n`` is released; the testbench sends none in the first 24
+clk_core cycles.
+
+Where S slices share a line in turns, each is set to stride S, the line's slope
+per block and its own position p, and takes line blocks p, p + S, p + 2S and so
+on, one in each slot. The line's slices must be reset by one ``rst_n`` with one
+reset sequence, with their staged sets applied by the first window after the
+release, so that their slots coincide, and must all get the same ``tph_phase``
+and ``tph_valid``: the clock recovery sends each correction to every slice of
+the line at the same clk_qtr edge. The correction then moves the line's phase
+from the block at position 0 of the slot that takes it, and the line keeps one
+output time base. A set with another slope or stride is applied to a shared
+line in the same way, with ``rst_n`` asserted.
 
 Registers
 ---------
 
-Registers are 32 bits at word addresses. Reads of an undefined address return
-zero, and writes to it are ignored; both get an OKAY response. ``s_axi_wstrb``
-selects the bytes written.
+Registers are 32 bits at word addresses, and address bits 1:0 are ignored.
+Reads of an undefined address return zero, and writes to it are ignored; both
+get an OKAY response. ``s_axi_wstrb`` selects the bytes written. Bits outside a
+field read 0 and writes to them are ignored, so SLOPE reads as 16 bits, not
+sign-extended.
 
 .. list-table::
    :header-rows: 1
@@ -235,16 +255,19 @@ selects the bytes written.
      - staged slope, signed, 2^-16 output sample per line block
    * - 0x14
      - STRIDE
-     - 6:0
+     - 6:0 stride, 14:8 position
      - read and write
-     - 1
-     - staged stride, the number of slices sharing the line in turns
+     - 1, 0
+     - staged stride, the number of slices sharing the line in turns, and
+       position, this slice's place among them (0 to stride - 1)
    * - 0x18
      - STATUS
      - 0 apply_pending, 1 busy, 3:2 ratio, 4 phase_clipped, 5 block_dropped
      - read only
      - 0, 0, 2, 0, 0
-     - busy: a block is in the pipeline; ratio: the applied ratio;
+     - busy: from the cycle after a block's first word until its last full
+       output word has passed to the clk_qtr side (a partial word waiting for
+       the next block does not count); ratio: the applied ratio;
        phase_clipped and block_dropped are sticky
    * - 0x1C
      - IDENT
@@ -269,7 +292,13 @@ Where requests meet
   effect at the clk_half edge where the later of the two is accepted, and its
   response follows. One write and one read are handled at a time.
 - apply written at the clk_core edge at which a window opens is not taken by
-  that window; it stays pending and is taken by the next window.
+  that window; it stays pending and is taken by the next window. A staged
+  register written at the clk_core edge at which a window takes the set is not
+  taken by that window either.
+- A sticky status event in the cycle in which clear_status acts wins, and the
+  bit reads 1.
+- If ``s_axi_aresetn`` is asserted in the cycles before a window takes a
+  pending apply, the window takes the whole staged set or none of it.
 - A staged register written while apply is pending changes the set that will be
   taken. Software writes the staged set, then apply, and waits for apply to read
   0 before it writes the staged set again.
@@ -282,7 +311,14 @@ Where requests meet
 Resets
 ------
 
-Both resets assert asynchronously and are released on each domain's clock.
+Each reset reaches a domain through a synchronizer on the domain's own clock
+(the root for the framer and engines, clk_qtr for the output side of the
+gearbox and the returns, clk_half for the AXI side). After the reset is
+asserted, the domain runs on and enters reset at the third edge of its clock,
+and its ready and valid outputs fall right after the second edge, so they
+change only as timed outputs of the clock. The domain leaves reset after the
+fourth edge of its clock that follows the release. An assertion within the
+synchronizer's setup time before the first edge can move both one edge later.
 
 .. list-table::
    :header-rows: 1
@@ -311,10 +347,18 @@ after ``rst_n`` is released applies them, so a staged ratio that powered up at
 the refused code 3 would otherwise be applied (the ratio-code proof's bad
 input, run ratio-1).
 
-While ``rst_n`` is asserted, ``smp_ready`` and ``eq_valid`` are low (both fall
-at once when it is asserted) and ``tph_*`` is ignored. While ``s_axi_aresetn`` is asserted, ``s_axi_awready``,
-``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are
-low. After ``rst_n`` is released, the first window opens within 16 clk_qtr
+``smp_ready`` and ``eq_valid`` are low from the second edge of their clock after
+``rst_n`` is asserted until the release, and ``tph_*`` is ignored while the
+clk_qtr domain is in reset. ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the second
+clk_half edge after ``s_axi_aresetn`` is asserted until the release.
+
+A staged set and a pending apply survive ``rst_n`` unless a window takes the
+apply before the framer enters reset, and the reset then clears that set with
+the applied set. A window can still open within the three clk_core cycles after
+the assertion. After ``rst_n``, software applies its set again unless
+CONTROL.apply still reads 1, and STATUS.ratio gives the applied ratio. Until the
+reset acts, STATUS can show ``block_dropped`` for a block that ``rst_n`` cut. After ``rst_n`` is released, the first window opens within 16 clk_qtr
 edges. After ``s_axi_aresetn`` is released, the slave accepts a request within
 4 clk_qtr edges.
 

@@ -333,18 +333,19 @@ Timing phase and configuration
 tau is a 16-bit two's complement fraction of one output sample,
 tau_code in [-32768, 32767]. It belongs to the ramp: at each block boundary of
 the ramp (the cycle in which it takes a block's first bin), with the block's
-slope and stride and the summed returns R handed to it by
-``rsmp_phase_return``:
+slope, the summed returns R handed to it by ``rsmp_phase_return``, and the
+slice's stride S and position p on its line:
 
-- wide = tau_code(previous block) + stride·slope + R
+- m = p + 1 for the first block after ``rst_n``, and S for every later block
+- wide = tau_code(previous block) + m·slope + R
 - tau_code(block) = wide mod 2^16, read as signed
-- d = slope + R, the phase step from the line's preceding block
+- d = slope + R at position 0 and d = slope at any other position, the phase
+  step from the line's preceding block
 - carry = -((tau_code(block) - d + 2^15) >> 16), an arithmetic shift, clipped
   to [-3, 3]
 
 R is kept at 24 bits and saturates there. A carry outside [-3, 3] is clipped
-and sets the sticky status bit ``phase_clipped``. ``rst_n`` sets tau_code to 0,
-so the first block after it takes tau_code = stride·slope + R like any other.
+and sets the sticky status bit ``phase_clipped``. ``rst_n`` sets tau_code to 0.
 
 The carry is the change of the line's whole-sample delay since its preceding
 block. It travels with the block and moves the start of that block's kept
@@ -355,17 +356,28 @@ carry of up to 3, so a block may move tau by at most 3.5 samples in total
 (slope and returns together); the clock recovery asks for far less (20 ppm is
 63 LSB a block at 4/3).
 
-For one slice on a line, stride is 1 and d is the whole phase step of the block,
-so the carry is exact. Where S slices share a line in turns, stride is S and
-slope is the line's per-block step, so tau advances by the S steps that the
-other slices took, and the carry is taken against the line's preceding block.
-Returns are then counted in the step from the preceding block.
+A slice alone on its line has stride 1 and position 0, so m is 1 and d is the
+whole phase step of the block. Where S slices share a line in turns, each has
+stride S, the line's per-block step as slope, and its own position p from 0 to
+S - 1: in every slot the slice at position p takes line block Sn + p, so the
+line's blocks Sn to Sn + S - 1 pass through its S slices side by side. The
+line's slices are reset together, by one ``rst_n`` with one reset sequence, so
+that their slots coincide, and get the same returns (one ``tph_phase`` and
+``tph_valid`` for the line), so that every return reaches the S blocks of one
+slot. The line starts at tau 0 before its block 0: the first block of the slice
+at position p is line block p and takes p + 1 steps. Each later block takes the
+S steps of the line since the slice's previous block, and the returns of its
+slot. A return moves the line's phase from the slot's block at position 0 on,
+so only that block counts it in its step d, and every slice takes its carry
+against the tau of the line's preceding block. The line then keeps one output
+time base, moved by exactly its slope and its returns.
 
 Configuration is written into staged registers over AXI4-Lite and made active
 by the self-clearing apply bit. The framer takes the staged set into the applied
 set when a block's input window opens and apply is pending, so every block uses
 exactly one whole configuration. The set travels with the block as its
-descriptor (ratio, bin mask, slope, stride). If the ratio changes, the window
+descriptor: ratio, bin mask, slope, steps (m, which the framer forms as the
+window closes) and lead (position 0). If the ratio changes, the window
 does not open until the pipeline has drained, so no engine holds blocks of two
 sizes. A reset of ``s_axi_aresetn`` alone clears the staged registers and the
 apply bit and leaves the applied set.
@@ -383,23 +395,26 @@ starts two cycles after one; that block's output still reaches the gearbox at a
 fixed distance from its acceptance, because the output reorder reads the kept
 words of a block whose slot starts mid-clk_qtr two cycles later.
 
-The input window of a slot covers the N/2 cycles S-N/2 to S-1. A block's words
-arrive there back to back, two samples a cycle. With T = N/2 the windows follow
-each other without a gap, so ``smp_ready`` can stay high through a stream.
+The input window of a slot covers the N/2 cycles S-N/2 to S-1. ``smp_ready``
+rises right after clk_core edge S-N/2, and a block's words are transferred back
+to back at edges S-N/2+1 to S, two samples an edge. The last word is taken at
+the slot start, which after a reset or a ratio change is a terminal count. With
+T = N/2 the windows follow each other without a gap, so ``smp_ready`` can stay
+high through a stream.
 
-Every unit has a fixed delay from the slot start, so latency is the same for
-every block of a given ratio, N and carry. The offsets below are those of the
-design at N = 48, ratio 4/3 (K = 64, T = 32):
+Every unit has a fixed delay from the slot start. The offsets below are those
+of the design at N = 48, ratio 4/3 (K = 64, T = 32), for a block with carry 0
+that finds the gearbox empty (run latency-1):
 
 .. list-table::
    :header-rows: 1
 
    * - step
      - cycles
-   * - block position 6 accepted at window cycle 3, before the slot start
-     - 21
+   * - block position 6 (word 3) accepted at edge S-20, to the slot start
+     - 20
    * - slot start to the first forward input (framer read and register)
-     - 2
+     - 3
    * - forward engine, first input to last output (23 + 23 + 14 of pipeline)
      - 60
    * - bin buffer, last bin to first bin read out
@@ -408,23 +423,36 @@ design at N = 48, ratio 4/3 (K = 64, T = 32):
      - 7
    * - inverse engine, first input to last output (31 + 31 + 14 of pipeline)
      - 76
-   * - output reorder, rounding register and last write to first kept word
+   * - output reorder, rounding register and last write to first kept sample
      - 4
    * - gearbox packing and clk_qtr alignment to the presenting edge
-     - 9
-   * - largest per-sample latency, measured by the testbench (limit 200)
-     - 181
+     - 4
+   * - position 6, first sample of the first kept word, presented at S+156
+     - 176
 
-The ramp needs seven cycles, because tau and the per-bin step must be formed
-from the returns and the descriptor before the second bin can be accumulated. Each engine may spend 14 pipeline registers on arithmetic. A carry
-of +3 moves the kept window three samples earlier and gives the largest latency
-of any case, 193 cycles in the testbench.
+The six kept words are presented at S+156, S+160 and so on to S+176. Position
+36, accepted at S-5, is the first sample of the last kept word and waits
+longest, 181 cycles, because at ratio 4/3 a word's eight samples arrive over
+three input cycles while words leave one per clk_qtr cycle. At ratio 2/3 the
+samples accepted earliest wait longest. At N = 36 and ratio 4/3 the same two
+figures are 142 (position 6) and 145 (position 24). The ramp needs seven
+cycles, because tau and the per-bin step must be formed from the returns and
+the descriptor before the second bin can be accumulated. Each engine may spend
+14 pipeline registers on arithmetic.
+
+Latency also depends on how many samples earlier blocks left waiting in the
+gearbox, and at N = 36 on the slot phase. At ratio 4/3 the largest latency of a
+block is 181 with the gearbox empty, and up to 193 once earlier carries have
+changed the gearbox's fill, whatever the block's own carry (182 to 193 over the
+blocks of the ``carry`` run after its first carry). At N = 36 it alternates by
+two cycles between slots that start at a terminal count and slots that start
+two cycles after one: 118 and 116 at ratio 2/3, 130 and 128 at ratio 1. Every
+case is within the limit of 200 cycles.
 
 Latency is counted for every kept output sample m of a block, from the clk_core
 edge that accepted input position floor(m·N/K) of that block to the clk_qtr edge
 at which the slice presents the word holding the sample on ``eq_data`` (with
 ``eq_valid``), one clk_qtr period before the equalizer takes it.
-The samples accepted earliest in a block wait longest.
 
 At ratio 1 a block keeps 36 samples (4.5 words), so up to seven samples wait
 in the gearbox across an empty slot. They are never padded or dropped, and the
@@ -457,17 +485,17 @@ the descriptor for each. Names below are the top's nets.
      - framer, forward engine
      - word m, natural order
      - 40 bits, samples 2m and 2m+1
-     - ratio, mask, slope, stride
+     - ratio, mask, slope, steps, lead
    * - ``bin_*``
      - forward engine, bin mapper
      - k, digit-reversed
      - X[k] and X[k+N/2], 28 bits each
-     - ratio, mask, slope, stride
+     - ratio, mask, slope, steps, lead
    * - ``map_*``
      - bin mapper, ramp
      - q, natural order
      - bins q and q+K/2, 28 bits each
-     - ratio, slope, stride
+     - ratio, slope, steps, lead
    * - ``rot_*``
      - ramp, inverse engine
      - q, natural order
@@ -615,11 +643,17 @@ Resets
 ``rst_n`` resets the root, clk_core and clk_qtr domains, and ``s_axi_aresetn``
 resets the clk_half domain. Each domain has its own ``rsmp_reset_sync`` on its
 own ungated clock (the root for the root and clk_core domains). Its first two
-stages assert at once and release after two edges; that output only forces the
-domain's ready outputs low, so that no port accepts a transfer while the logic
-behind it is in reset. Two further stages give the domain's reset, asserted and
-released on the clock, which alone drives synchronous resets, gate enables and
-state. Assertion therefore reaches every register of a domain at the same edge.
+stages assert at once and release after two edges. Two further stages give the
+domain's reset, asserted and released on the clock, which drives synchronous
+resets, gate enables and state, and holds the domain's ready and valid outputs
+low (``smp_ready``, ``eq_valid`` and the AXI ready and valid outputs). After the
+reset input is asserted, these outputs fall right after the second edge of the
+domain's clock and the domain's state enters reset at the third, so a running
+neighbour sees them change only as timed outputs of their clock, and no
+transfer completes into logic that is in reset. The domain leaves reset after
+the fourth edge that follows the release. An assertion inside the setup window
+of the third stage at the first edge can move all of this one edge later.
+Assertion reaches every register of a domain at the same edge.
 
 Datapath registers have no reset. Control registers take the domain's reset
 synchronously, because no ASAP7 scan flop has an asynchronous reset. A domain
@@ -728,11 +762,12 @@ SS is held at most 1.75 mW, 35% below release 1.1's 2.686 mW.
 ECO readiness
 -------------
 
-Release 1.3 places groups of spare cells in the fill of release 1.2's routed
+Release 1.3 placed groups of spare cells in the fill of release 1.2's routed
 database, so that a logic fix found after the base layers are made can be
 wired in the metal layers alone. The cells, wires, clock tree and ports of
 release 1.2 are kept (``make eco-spare``, ``scripts/spare_plan.py`` and
-``flow/eco_spare.tcl``).
+``flow/eco_spare.tcl``). The stage runs on the release 1.2 database of commit
+af733b4 and is not part of the current layout, which holds no spare cells.
 
 A group holds what a metal-only fix of this block most often needs in any of
 its clock domains: inverting or gating a control, selecting between two

@@ -181,7 +181,7 @@ def build_report(arguments):
     lines += heading("Results", "-")
     lines += [
         f"The arithmetic adds {min(arith):.2f} to {max(arith):.2f} LSB RMS ({db(max(arith)):.0f} dB at worst) and never",
-        f"more than {arith_peak:.1f} LSB. Most of it comes from the 14-bit bins, which hold the",
+        f"more than {arith_peak:.1f} LSB on these inputs. Most of it comes from the 14-bit bins, which hold the",
         "forward output at 1/8 of the DFT, and from the 14-bit ramp output.",
         "",
         "The method error is larger and sets the accuracy of the slice. For the",
@@ -277,7 +277,51 @@ def build_report(arguments):
                              f"{distance:.1f}", f"{near:.1f}"])
     lines += table(["N", "ratio", "tau", "max error (LSB)", "impulse position", "distance", "max error near (LSB)"],
                    rows)
+
+    lines += heading("Shared line", "-")
+    lines += [
+        "S model slices share a line in turns at ratio 4/3, each with stride S and its own",
+        "position, all reset together and given the same return sum in each slot. A",
+        "single slice that takes every block of the line, with each slot's sum given to",
+        "the slot's block at position 0, is the reference. Every kept output of every",
+        "line block is compared. The sums are drawn from -6,000 to +6,000 LSB in 30% of",
+        f"the slots (numpy default generator, seed {SEED + 2} onwards).",
+        "",
+    ]
+    rows = []
+    for index, (N, slices, slots, slope) in enumerate([(N, s, t, m) for N in arguments.points
+                                                         for s, t, m in ((40, 60, 63), (4, 90, 2937))]):
+        line_blocks, corrected, carried, compared, differing = shared_line(N, slices, slots, slope,
+                                                                          np.random.default_rng(SEED + 2 + index))
+        rows.append([str(N), str(slices), str(line_blocks), str(slope), str(corrected), str(carried),
+                     str(compared), str(differing)])
+    lines += table(["N", "slices", "line blocks", "slope (LSB a block)", "slots with a return", "blocks with a carry",
+                    "outputs compared", "outputs that differ"], rows)
     return lines
+
+
+def shared_line(N, slices, slots, slope, rng):
+    """A line of model slices in turns against one slice that takes every block of the line."""
+    length = slices * slots * (N - model.OVERLAP) + model.OVERLAP
+    stream = reference.quantize(reference.band_limited_stream(length, 0.6, SIGNAL_RMS, rng))
+    blocks = model.cut_blocks(stream, N, slices * slots)
+    corrections = [int(rng.integers(-6000, 6001)) if rng.random() < 0.3 else 0 for _ in range(slots)]
+    single = model.Slice(N)
+    turns = [model.Slice(N) for _ in range(slices)]
+    compared = 0
+    differing = 0
+    carries = 0
+    for slot in range(slots):
+        for position in range(slices):
+            b = slot * slices + position
+            alone = single.process(model.Block(blocks[b], slope=slope, returns=corrections[slot] if position == 0 else 0))
+            shared = turns[position].process(model.Block(blocks[b], slope=slope, stride=slices,
+                                                         returns=corrections[slot], position=position))
+            compared += len(alone.kept)
+            differing += sum(1 for x, y in zip(alone.kept, shared.kept) if x != y)
+            differing += abs(len(alone.kept) - len(shared.kept))
+            carries += alone.carry != 0
+    return slices * slots, sum(1 for c in corrections if c), carries, compared, differing
 
 
 def main():
