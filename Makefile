@@ -70,29 +70,17 @@ check-floorplan-bad:
 	  status=$$?; cat $(WORK_HOME)/check_floorplan_bad.log; \
 	  test $$status -ne 0 && grep -q '^check_floorplan: [1-9][0-9]* failed' $(WORK_HOME)/check_floorplan_bad.log
 
-# The whole flow from the committed files: release 1.0's database (the flow to GDS with its ECO) and release 1.1's
-# synthesis beside it, release 1.1's ECO on release 1.0's database, sign-off's parasitics of release 1.1 and release
-# 1.2's swap, each database checked against the SHA-1 of the released one (run route-17), then release 1.3's spare
-# stage with its checks, and the release run of its configuration beside the stage's bad input, the project's own
-# measurements on release 1.3's database with their bad inputs, the metal-only trial and the hand-off views. Every
-# check after the spare stage runs even when an earlier one fails, and the target fails if any did. The release runs
-# of releases 1.0, 1.1 and 1.2 are signoff-base, signoff-carry and leak-signoff.
-RELEASE_1_0_SHA1 := 67e76f6b6e7b075ce9b4471a7da46661bc371a2e
-RELEASE_1_1_SHA1 := 934b6f333afc43d17172b38f16479b746efe1e9e
-RELEASE_1_2_SHA1 := 8649b4cb5de6bd4d82be624c32dffd7a2c43b7e0
+# The whole flow from the committed files: the flow to GDS with its ECO (the base database), sign-off's parasitics of
+# it and the swap to higher threshold voltages, then the release run of the swapped database beside the swap check's
+# bad input, the project's own measurements with their bad inputs and the hand-off views. Every check after the swap
+# runs even when an earlier one fails, and the target fails if any did. The base database's release run is
+# signoff-base. The ECOs of releases 1.1 and 1.3 (eco-carry, eco-spare and their checks) ran on the databases of
+# commit af733b4 and are not part of this flow.
 signoff:
-	mkdir -p $(CARRY_HOME)
-	$(MAKE) --no-print-directory carry-synth > $(CARRY_HOME)/carry-synth.log 2>&1 & synth=$$!; \
-	  $(ORFS) finish && $(MAKE) eco && $(ORFS) gds; status=$$?; \
-	  wait $$synth || { tail -5 $(CARRY_HOME)/carry-synth.log; status=1; }; test $$status -eq 0
-	echo "$(RELEASE_1_0_SHA1)  $(RESULTS)/6_final.odb" | sha1sum -c
-	$(MAKE) eco-carry
-	echo "$(RELEASE_1_1_SHA1)  $(CARRY_RESULTS)/6_final.odb" | sha1sum -c
+	$(ORFS) finish && $(MAKE) eco && $(ORFS) gds
 	$(MAKE) leak-parasitics
 	$(MAKE) eco-leak
-	echo "$(RELEASE_1_2_SHA1)  $(LEAK_RESULTS)/6_final.odb" | sha1sum -c
-	$(MAKE) eco-spare
-	$(MAKE) spare-signoff
+	$(MAKE) leak-signoff
 
 # Release 1.3's release run beside the spare stage's bad input, the metal-only trial, the own measurements with their
 # bad inputs and the hand-off, in streams of their own; power comes before the targets that read its activity. Each
@@ -120,8 +108,8 @@ spare-signoff:
 	failed=$$(cat $(SPARE_HOME)/streams/failed 2>/dev/null | tr '\n' ' '); \
 	echo "make signoff: failed: $${failed:-none}"; test -z "$$failed"
 
-# Release 1.2's release run beside the swap check's bad input, the own measurements with their bad inputs and the
-# hand-off on release 1.2's database, in three streams of their own, as make signoff ran them for release 1.2.
+# The release run beside the swap check's bad input, the own measurements with their bad inputs and the hand-off on
+# the swapped database, in three streams of their own.
 LEAK_STREAMS := power,power-leakage-bad,handoff,handoff-compare clock-report,clock-report-bad,eco-leak-bad \
   design-shares,design-shares-bad,scan-shift,scan-shift-bad,reset-sim,reset-sim-bad,power-bad,vt-picture-bad
 LEAK_SIGNOFF_CORES := 8
@@ -151,10 +139,10 @@ signoff-base:
 signoff-carry:
 	signoff run signoff/rsmp_carry.toml --release -j $(NUM_CORES)
 
-# sign-off's parasitics of release 1.1's database, which release 1.2's swap is timed with
+# sign-off's parasitics of the base database, which the swap is timed with
 LEAK_PARASITICS := $(WORK_HOME)/leak-parasitics
 leak-parasitics:
-	signoff run signoff/rsmp_carry.toml --only parasitics -j $(NUM_CORES) --out $(LEAK_PARASITICS)
+	signoff run signoff/rsmp.toml --only parasitics -j $(NUM_CORES) --out $(LEAK_PARASITICS)
 	test -s $(LEAK_PARASITICS)/parasitics/SS.spef
 
 # hand-off views of the routed block: GDS, abstract LEF, netlist, SPEF, the resolved SDC of each mode, and a late
@@ -268,6 +256,7 @@ eco:
 # Release 1.1's ECO on the released routed database: the patch in eco/ applied to a copy of the flow folder gives
 # the new synthesis netlist (the ECO's files.synth), and flow/eco_carry.tcl removes from the database the registers
 # that it drops.
+# It runs on the release 1.0 database of commit af733b4, whose synthesis did not yet hold the patch's step.
 CARRY_HOME := $(WORK_HOME)/carry
 CARRY_RESULTS := $(WORK_HOME)/results/asap7/rsmp/carry
 CARRY_REPORTS := $(WORK_HOME)/reports/asap7/rsmp/carry
@@ -313,10 +302,10 @@ eco-carry-bad:
 	  grep -q '^eco_carry: FAIL .*u_ramp.product_carry\[30\]$$_DFFE_PP_, which the new netlist drops, has no tied input' \
 	    $(CARRY_HOME)/eco_carry_bad.log
 
-# Release 1.2's leakage recovery on release 1.1's routed database: cells become their twins of a higher threshold
-# voltage where every path through them keeps the setup guard at SS (flow/eco_leak.tcl), timed on sign-off's SS
-# parasitics of release 1.1. Flops with hold under 20 ps at any corner and mode keep their masters. The result is
-# checked at every corner and mode, and only the final report and the GDS are made again.
+# Leakage recovery on the base database: cells become their twins of a higher threshold voltage where every path
+# through them keeps the setup guard at SS (flow/eco_leak.tcl), timed on sign-off's SS parasitics of the base. Flops
+# with hold under 20 ps at any corner and mode keep their masters. The result is checked at every corner and mode,
+# and only the final report and the GDS are made again.
 LEAK_HOME := $(WORK_HOME)/leak
 LEAK_RESULTS := $(WORK_HOME)/results/asap7/rsmp/leak
 LEAK_REPORTS := $(WORK_HOME)/reports/asap7/rsmp/leak
@@ -324,13 +313,13 @@ LEAK_SPEF ?= $(LEAK_PARASITICS)/parasitics/SS.spef
 LEAK_THREADS := 8
 # release 1.1's worst setup at SS, +9.395 ps (run eco-1), less 0.5 ps
 LEAK_SETUP_MIN := 8.895
-LEAK_FINAL = FINAL_RESULTS=$(LEAK_RESULTS) STITCH_LOG=$(CARRY_REPORTS)/eco_carry.txt
+LEAK_FINAL = FINAL_RESULTS=$(LEAK_RESULTS)
 
-# checks of database $(1) against release 1.1's netlist at every corner and mode, into folder $(2)
+# checks of database $(1) against the base netlist at every corner and mode, into folder $(2)
 define leak_checks
 mkdir -p $(2); jobs=""; for scan in $(ECO_SCANS); do \
   corner=$${scan%%:*}; mode=$${scan#*:}; \
-  ECO_STEP=check ECO_INPUT=$(1) ECO_START_NETLIST=$(CARRY_RESULTS)/6_final.v ECO_SPEF=$(LEAK_SPEF) \
+  ECO_STEP=check ECO_INPUT=$(1) ECO_START_NETLIST=$(RESULTS)/6_final.v ECO_SPEF=$(LEAK_SPEF) \
     ECO_CORNER=$$corner ECO_MODE=$$mode ECO_WORK=$(2) ECO_SETUP_MIN=$(LEAK_SETUP_MIN) \
     timeout 1800 openroad -exit -no_splash -threads 1 flow/eco_leak.tcl > $(2)/$$corner-$$mode.log 2>&1 & \
   jobs="$$jobs $$!"; \
@@ -342,14 +331,14 @@ endef
 eco-leak:
 	test -s $(LEAK_SPEF) || { echo "eco_leak: FAIL no sign-off parasitics $(LEAK_SPEF)"; exit 1; }
 	rm -rf $(LEAK_HOME) $(LEAK_RESULTS); mkdir -p $(LEAK_HOME) $(LEAK_RESULTS) $(LEAK_REPORTS)
-	$(call eco_scans,$(CARRY_RESULTS)/6_final.odb,$(LEAK_SPEF),$(LEAK_HOME)/hold)
-	ECO_STEP=swap ECO_INPUT=$(CARRY_RESULTS)/6_final.odb ECO_SPEF=$(LEAK_SPEF) ECO_WORK=$(LEAK_HOME) \
+	$(call eco_scans,$(RESULTS)/6_final.odb,$(LEAK_SPEF),$(LEAK_HOME)/hold)
+	ECO_STEP=swap ECO_INPUT=$(RESULTS)/6_final.odb ECO_SPEF=$(LEAK_SPEF) ECO_WORK=$(LEAK_HOME) \
 	  ECO_HOLD_LISTS="$(foreach scan,$(ECO_SCANS),$(LEAK_HOME)/hold/$(subst :,-,$(scan)).tsv)" \
 	  ECO_OUTPUT=$(LEAK_RESULTS)/6_1_fill.odb ECO_REPORT=$(LEAK_REPORTS)/eco_leak.txt \
 	  timeout 7200 openroad -exit -no_splash -threads $(LEAK_THREADS) flow/eco_leak.tcl > $(LEAK_HOME)/swap.log 2>&1; \
 	  status=$$?; grep '^eco_leak: ' $(LEAK_HOME)/swap.log; test $$status -eq 0
 	$(call leak_checks,$(LEAK_RESULTS)/6_1_fill.odb,$(LEAK_HOME)/check)
-	cp $(CARRY_RESULTS)/6_1_fill.sdc $(LEAK_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_1_fill.sdc $(LEAK_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=leak do-6_report
 	$(ORFS) FLOW_VARIANT=leak do-gds
 
@@ -359,7 +348,7 @@ eco-leak-bad:
 	ECO_STEP=force ECO_INPUT=$(LEAK_RESULTS)/6_final.odb ECO_LIST=tests/cases/leak_bad/force.txt \
 	  ECO_OUTPUT=$(LEAK_HOME)/bad/forced.odb openroad -exit -no_splash -threads 1 flow/eco_leak.tcl \
 	  > $(LEAK_HOME)/bad/force.log 2>&1 || { cat $(LEAK_HOME)/bad/force.log; exit 1; }
-	ECO_STEP=check ECO_INPUT=$(LEAK_HOME)/bad/forced.odb ECO_START_NETLIST=$(CARRY_RESULTS)/6_final.v \
+	ECO_STEP=check ECO_INPUT=$(LEAK_HOME)/bad/forced.odb ECO_START_NETLIST=$(RESULTS)/6_final.v \
 	  ECO_SPEF=$(LEAK_SPEF) ECO_CORNER=SS ECO_MODE=func ECO_WORK=$(LEAK_HOME)/bad ECO_SETUP_MIN=$(LEAK_SETUP_MIN) \
 	  timeout 1800 openroad -exit -no_splash -threads 1 flow/eco_leak.tcl > $(LEAK_HOME)/bad/check.log 2>&1; \
 	  status=$$?; grep '^eco_leak: ' $(LEAK_HOME)/bad/check.log; test $$status -eq 1 && \
@@ -370,6 +359,7 @@ eco-leak-bad:
 # fill, flow/eco_spare.tcl places them with their tie cells, routes only the tie nets and fills again, and the final
 # report and GDS are made again. The result is checked against release 1.2's database and timed at every corner and
 # mode on sign-off's parasitics of the new database.
+# The stage and its checks run on the release 1.2 database of commit af733b4 (make signoff of that commit).
 SPARE_HOME := $(WORK_HOME)/spare
 SPARE_RESULTS := $(WORK_HOME)/results/asap7/rsmp/spare
 SPARE_REPORTS := $(WORK_HOME)/reports/asap7/rsmp/spare
@@ -584,11 +574,11 @@ power-bad:
 	  test $$status -ne 0 && tail -1 $(OWN_HOME)/power_bad.log | grep -q '^power: FAIL .*failed check' && \
 	  grep -q 'FAIL idle: clk_gated toggled' $(OWN_HOME)/power_bad.log && grep -q 'FAIL full: 0 nets in scope' $(OWN_HOME)/power_bad.log
 
-# the leakage target must reject release 1.1's database, read with the activity that make power wrote
+# the leakage target must reject the base database before the swap, read with the activity that make power wrote
 power-leakage-bad:
 	mkdir -p $(OWN_HOME)
 	test -s $(OWN_HOME)/power/saif/rsmp_full.saif && test -s $(OWN_HOME)/power/saif/rsmp_idle.saif
-	$(PYTHON) scripts/power.py --database $(CARRY_RESULTS)/6_final.odb --full-activity $(OWN_HOME)/power/saif/rsmp_full.saif \
+	$(PYTHON) scripts/power.py --database $(RESULTS)/6_final.odb --full-activity $(OWN_HOME)/power/saif/rsmp_full.saif \
 	  --idle-activity $(OWN_HOME)/power/saif/rsmp_idle.saif --build $(OWN_HOME)/power_leakage_bad \
 	  --leakage-limit $(POWER_LEAKAGE_LIMIT) > $(OWN_HOME)/power_leakage_bad.log 2>&1; \
 	  status=$$?; cat $(OWN_HOME)/power_leakage_bad.log; \

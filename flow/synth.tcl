@@ -48,6 +48,15 @@ setundef -zero
 log_cmd abc {*}$abc_args
 splitnets
 opt_clean -purge
+
+# registers with a constant input
+# ABC finds that u_ramp.product_carry[33:31] always load 0, which the passes before mapping do not see. A flop whose
+# input is tied is replaced by its constant, as opt_dff does before mapping, because the RTL comparison leaves such a
+# flop undecided.
+techmap -map $::env(RSMP_FLOW)/constant_registers.v
+opt_clean -purge
+
+# ties and buffers
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
 insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
 

@@ -1,12 +1,11 @@
-# Release 1.2: release 1.1's routed database after the ECO that swaps cells between threshold-voltage twins for
-# leakage. Every entry below [files] and before [frozen] equals release 1.1's configuration (rsmp_carry.toml), which
-# stays as it was so that release 1.1's database can be signed off again.
+# The base database after the ECO that swaps cells between threshold-voltage twins for leakage. Every entry below
+# [files] and before [frozen] equals the base configuration (rsmp.toml).
 include = "signoff/rsmp.limits.toml"
 design = "design.json"
 
-# release 1.1's synthesis netlist, since the swaps change no logic, and the ECO's database
+# the base synthesis netlist, since the swaps change no logic, and the ECO's database
 [files]
-synth = "build/flow/results/asap7/rsmp/carry/1_2_yosys.v"
+synth = "build/flow/results/asap7/rsmp/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/rsmp/leak/6_final.odb"
 gds = "build/flow/results/asap7/rsmp/leak/6_final.gds"
 
@@ -124,9 +123,9 @@ figure = "hold_slack_ns"
 min = 0.005
 
 # The ECO changes only cell masters, each between twins of one cell that share footprint and pins, so every other
-# property of release 1.1's routed database is kept.
+# property of the base routed database is kept.
 [frozen]
-start = "build/flow/results/asap7/rsmp/carry/6_final.odb"
+start = "build/flow/results/asap7/rsmp/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
 
 [[goal]]
