@@ -19,17 +19,17 @@ PROOFS = [
     ("m25 inverse engine, control outputs", "m25", "sby", "ifft.sby", "proof", "PASS"),
     ("m25 inverse engine, data outputs", "m25", "eqy", "ifft_data.eqy", None, "PASS"),
     ("m25 inverse engine, cover", "m25", "sby", "ifft.sby", "reach", "PASS"),
-    ("m96 inverse engine, control outputs", "m96", "sby", "ifft.sby", "proof", "PASS"),
-    ("m96 inverse engine, data outputs", "m96", "eqy", "ifft_data.eqy", None, "PASS"),
-    ("m97 framer", "m97", "sby", "framer.sby", "proof", "PASS"),
-    ("m97 framer, cover", "m97", "sby", "framer.sby", "reach", "PASS"),
+    ("m97 inverse engine, control outputs", "m97", "sby", "ifft.sby", "proof", "PASS"),
+    ("m97 inverse engine, data outputs", "m97", "eqy", "ifft_data.eqy", None, "PASS"),
+    ("m98 framer", "m98", "sby", "framer.sby", "proof", "PASS"),
+    ("m98 framer, cover", "m98", "sby", "framer.sby", "reach", "PASS"),
 ]
 
 BAD = [
     ("control path, rst_n of one clk_qtr edge", None, "sby", "control.sby", "short_reset", "FAIL"),
     ("m25 inverse engine, resets of three gated edges", "m25", "sby", "ifft.sby", "short_reset", "FAIL"),
     ("m1 inverse engine, data outputs", "m1", "eqy", "ifft_data.eqy", None, "FAIL"),
-    ("m107 framer", "m107", "sby", "framer.sby", "proof", "FAIL"),
+    ("m108 framer", "m108", "sby", "framer.sby", "proof", "FAIL"),
 ]
 
 # what each scope reads, and the registers that the design and the mutant share at power-up

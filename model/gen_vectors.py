@@ -248,6 +248,33 @@ def line_returns_case(N, rng, stride=2, position=1, slope=2086, slots=120):
     return shared_line(N, rng, stride, position, slope, slots, returns)
 
 
+def position_change(N, rng, stride=3, slope=700, count=24):
+    # Every block is applied with a new position, 0 and not 0 in turn, by the window right after the previous block's
+    # slot, with an empty slot between them. Each block's returns carry the line's tau across the half sample, so
+    # only its own lead flag gives its carry. Block 0 also waits one slot, because the writes for block 1 do not
+    # always end within the first window after rst_n.
+    top = 1 << 15
+    positions = [stride - 1] + [0 if b % 2 else 1 + (b // 2) % (stride - 1) for b in range(1, count)]
+    settings = []
+    tau = 0
+    for b, position in enumerate(positions):
+        steps = position + 1 if b == 0 else stride
+        before = model.wrap(tau + (steps - 1) * slope, 16)
+        margin = int(rng.integers(1000, 4001))
+        returns = top - before + margin if before >= 0 else -(before + top) - margin
+        tau, carry, _ = model.advance_tau(tau, slope, stride, returns, position, b == 0)
+
+        # the carry that the other lead flag would give
+        step = slope + (0 if position == 0 else returns)
+        assert carry != -((tau - step + top) >> 16)
+
+        block = spec(model.RATIO_1, slope=slope, stride=stride, returns=returns, empty=1)
+        block.position = position
+        settings.append(block)
+    stream = line_stream(count, N, rng)
+    return assign_samples(settings, model.cut_blocks(stream, N, count))
+
+
 def saturate_case(N, rng):
     # long idle spans let the returns sum reach the 24-bit rails before the next block takes it
     top = (1 << (model.RETURN_SUM_BITS - 1)) - 1
@@ -294,6 +321,8 @@ SCENARIOS = {
     "n36_line_p1": (36, lambda rng: shared_line(36, rng, 4, 1, 2937, 30)),
     "n36_line_p3": (36, lambda rng: shared_line(36, rng, 4, 3, 2937, 30)),
     "n36_line_returns": (36, lambda rng: line_returns_case(36, rng)),
+    "position_change": (48, lambda rng: position_change(48, rng)),
+    "n36_position_change": (36, lambda rng: position_change(36, rng)),
 }
 
 

@@ -169,6 +169,14 @@
   task automatic test_line_returns();
     full_pass("line_returns");
     check_status_after_pass();
+
+    // position 0 and others in turn, each set taken at the slot start of the block before
+    full_pass("position_change");
+    check_status_after_pass();
+    for (int b = 1; b < end_block; b++)
+      if (apply_edge[b] >= accept_edge[b - 1] - 1 + HALF_POINTS)
+        fail($sformatf("bench: apply for block %0d landed at edge %0d, after the slot start of block %0d at edge %0d",
+                       b, apply_edge[b], b - 1, accept_edge[b - 1] - 1 + HALF_POINTS));
   endtask
 
   task automatic test_carry();
