@@ -18,7 +18,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_H
 
 PHONY_OWN := design-shares design-shares-bad reset-sim reset-sim-bad clock-report clock-report-bad scan-shift scan-shift-bad power power-bad \
   power-leakage-bad
-.PHONY: $(PHONY_OWN) carry-synth eco-carry eco-carry-bad signoff-base signoff-carry leak-parasitics eco-leak eco-leak-bad leak-signoff eco-spare spare-check spare-spread eco-spare-bad eco-spare-trial spare-signoff spare-picture vt-picture vt-picture-bad carry-pictures mutant-proofs mutant-proofs-bad ratio-proof ratio-proof-bad restitch picture eco ci ci-function ci-layout model-check bench-36 signoff-function all synth floorplan place cts route timing block-points early check-floorplan check-floorplan-bad \
+.PHONY: $(PHONY_OWN) carry-synth eco-carry eco-carry-bad signoff-base signoff-carry leak-parasitics eco-leak leak-check eco-leak-bad leak-signoff eco-spare spare-check spare-spread eco-spare-bad eco-spare-trial spare-signoff spare-picture vt-picture vt-picture-bad carry-pictures mutant-proofs mutant-proofs-bad ratio-proof ratio-proof-bad restitch picture eco ci ci-function ci-layout model-check bench-36 signoff-function all synth floorplan place cts route timing block-points early check-floorplan check-floorplan-bad \
   signoff model bench clean handoff handoff-compare
 
 all: place
@@ -311,8 +311,9 @@ LEAK_RESULTS := $(WORK_HOME)/results/asap7/rsmp/leak
 LEAK_REPORTS := $(WORK_HOME)/reports/asap7/rsmp/leak
 LEAK_SPEF ?= $(LEAK_PARASITICS)/parasitics/SS.spef
 LEAK_THREADS := 8
-# release 1.1's worst setup at SS, +9.395 ps (run eco-1), less 0.5 ps
-LEAK_SETUP_MIN := 8.895
+# the base database's worst setup at SS, as the swap reads it at its start, less 0.5 ps
+LEAK_SETUP_MIN = $(shell awk '/^eco_leak: start at SS func: worst setup/ { printf "%.3f", $$8 - 0.5 }' \
+  $(LEAK_HOME)/swap.log 2>/dev/null)
 LEAK_FINAL = FINAL_RESULTS=$(LEAK_RESULTS)
 
 # checks of database $(1) against the base netlist at every corner and mode, into folder $(2)
@@ -337,14 +338,20 @@ eco-leak:
 	  ECO_OUTPUT=$(LEAK_RESULTS)/6_1_fill.odb ECO_REPORT=$(LEAK_REPORTS)/eco_leak.txt \
 	  timeout 7200 openroad -exit -no_splash -threads $(LEAK_THREADS) flow/eco_leak.tcl > $(LEAK_HOME)/swap.log 2>&1; \
 	  status=$$?; grep '^eco_leak: ' $(LEAK_HOME)/swap.log; test $$status -eq 0
-	$(call leak_checks,$(LEAK_RESULTS)/6_1_fill.odb,$(LEAK_HOME)/check)
+	$(MAKE) leak-check
 	cp $(RESULTS)/6_1_fill.sdc $(LEAK_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=leak do-6_report
 	$(ORFS) FLOW_VARIANT=leak do-gds
 
+# the swap's result at every corner and mode, in a make of its own so that the guard is read after the swap
+leak-check:
+	test -n "$(LEAK_SETUP_MIN)" || { echo "eco_leak: FAIL no start figure in $(LEAK_HOME)/swap.log"; exit 1; }
+	$(call leak_checks,$(LEAK_RESULTS)/6_1_fill.odb,$(LEAK_HOME)/check)
+
 # the check must stop a result with a clock buffer and a cell of the worst path swapped
 eco-leak-bad:
 	mkdir -p $(LEAK_HOME)/bad
+	test -n "$(LEAK_SETUP_MIN)" || { echo "eco_leak: FAIL no start figure in $(LEAK_HOME)/swap.log"; exit 1; }
 	ECO_STEP=force ECO_INPUT=$(LEAK_RESULTS)/6_final.odb ECO_LIST=tests/cases/leak_bad/force.txt \
 	  ECO_OUTPUT=$(LEAK_HOME)/bad/forced.odb openroad -exit -no_splash -threads 1 flow/eco_leak.tcl \
 	  > $(LEAK_HOME)/bad/force.log 2>&1 || { cat $(LEAK_HOME)/bad/force.log; exit 1; }

@@ -353,10 +353,10 @@ clk_qtr domain is in reset. ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the second
 clk_half edge after ``s_axi_aresetn`` is asserted until the release.
 
-A staged set and a pending apply survive ``rst_n`` unless a window takes the
-apply before the framer enters reset, and the reset then clears that set with
-the applied set. A window can still open within the three clk_core cycles after
-the assertion. After ``rst_n``, software applies its set again unless
+The staged set survives ``rst_n``, and so does a pending apply unless a window
+takes it before the framer enters reset. A window can still open within the
+three clk_core cycles after the assertion, and the reset then clears the set
+that it applied with the rest of the applied set. After ``rst_n``, software applies its set again unless
 CONTROL.apply still reads 1, and STATUS.ratio gives the applied ratio. Until the
 reset acts, STATUS can show ``block_dropped`` for a block that ``rst_n`` cut. After ``rst_n`` is released, the first window opens within 16 clk_qtr
 edges. After ``s_axi_aresetn`` is released, the slave accepts a request within

@@ -164,6 +164,48 @@ if {$step eq "repair"} {
   }
   global_route -start_incremental
 
+  # max slew at SS: the loads over the specification's limit get a buffer of their own at their centre, since on a
+  # wide net the wire to the far loads, not the driver, sets their slew
+  set slew_limit 320.0
+  set slew_master [$db findMaster BUFx6f_ASAP7_75t_L]
+  set over [dict create]
+  foreach sta_pin [get_pins -hierarchical * -filter "direction==input"] {
+    set slew [get_property $sta_pin slew_max]
+    if {$slew ne "" && $slew > $slew_limit} {
+      set pin [sta::sta_to_db_pin $sta_pin]
+      if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { stop "[get_full_name $sta_pin] over the slew limit has no net" }
+      dict lappend over [[$pin getNet] getName] [list $pin $slew]
+    }
+  }
+  set split_nets {}
+  set slew_serial 0
+  dict for {name loads} $over {
+    set net [$block findNet $name]
+    set x 0
+    set y 0
+    set worst_slew 0.0
+    foreach load $loads {
+      lassign $load pin slew
+      set box [[$pin getInst] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$slew > $worst_slew} { set worst_slew $slew }
+    }
+    set buffer [odb::dbInst_create $block $slew_master "eco_slew_[incr slew_serial]"]
+    set branch [odb::dbNet_create $block "eco_slew_net_$slew_serial"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach load $loads {
+      set pin [lindex $load 0]
+      $pin disconnect
+      $pin connect $branch
+    }
+    $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+    $buffer setPlacementStatus PLACED
+    lappend split_nets [list $name [llength $loads] $worst_slew]
+  }
+  puts "eco_hold: [llength $split_nets] nets over the slew limit of $slew_limit ps at SS split"
+
   set serial 0
   set added {}
   set skipped {}
@@ -236,9 +278,14 @@ if {$step eq "repair"} {
     puts $stream [format "buffered %s: %d BUFx2, worst hold %.2f ps, setup at SS %.1f -> %.1f ps" $name $count $slack $before $after]
   }
   foreach entry $skipped { puts $stream "short $entry" }
+  foreach entry $split_nets {
+    lassign $entry name count worst_slew
+    puts $stream [format "split %s: %d loads over %.0f ps at SS, worst %.1f ps, moved to a BUFx6f at their centre" \
+      $name $count $slew_limit $worst_slew]
+  }
   close $stream
   write_db $::env(ECO_OUTPUT)
-  puts "eco_hold: [llength $added] endpoints buffered with $serial BUFx2, [llength $skipped] short of the target"
+  puts "eco_hold: [llength $added] endpoints buffered with $serial BUFx2, [llength $skipped] short of the target, [llength $split_nets] nets split for slew"
   exit 0
 }
 
