@@ -643,13 +643,6 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - not routed
      - ci-5.rst
 
-Testbench runs are recorded in bench-1 to bench-4; the proof of the ratio
-codes from power-up in ratio-1 and ratio-2; the RTL freeze in rtl-freeze; the hand-off views of route-12 in handoff-1 and handoff-2, those of
-release 1.2's database characterized on the netlist in handoff-3, and route-12's
-power with the activity behind it in power-2.
-
-clk_half, clk_qtr and scan_clk have positive slack in every placed run (at
-least +189, +410 and +4,870 ps).
    * - ci-17 (CI clone of f8bd768, release 1.3 in work)
      - placement
      - 114,892
@@ -661,3 +654,13 @@ least +189, +410 and +4,870 ps).
      - not read
      - not routed
      - ci-8.rst
+
+Testbench runs are recorded in bench-1 to bench-4; the proof of the ratio
+codes from power-up in ratio-1 and ratio-2; the RTL freeze in rtl-freeze; the hand-off views of route-12 in handoff-1 and handoff-2, those of
+release 1.2's database characterized on the netlist in handoff-3, route-12's
+power with the activity behind it in power-2, the design's unit delays and
+latencies in latency-1, and the mutant check and proofs on release 1.4's RTL
+in mutants-2.
+
+clk_half, clk_qtr and scan_clk have positive slack in every placed run (at
+least +189, +410 and +4,870 ps).

@@ -144,10 +144,10 @@ max = 0
 figure = "nets_rerouted"
 max = 0
 
-# every swap is counted as a resize: the stage's count in run leak-1
+# every swap is counted as a resize: the stage's count in run route-18
 [[goal]]
 figure = "cells_resized"
-max = 26727
+max = 22154
 
 # Sign-off's leakage (at TT) counts the eight SRAMs at 0.1289 mW each from their Liberty, 1.0312 mW that no swap can
 # change, within release 1.1's 1.3076 mW (run route-16). The goal holds the standard cells' part, 0.2764 mW in
