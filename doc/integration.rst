@@ -444,8 +444,11 @@ same phase. The ``div_sync`` strobe of the reset sequence sets that phase:
 
 A later strobe must come a multiple of four ``clk_core`` cycles after the
 first, or clk_half and clk_qtr move against the neighbouring slices.
-``s_axi_aresetn`` released before the first strobe leaves the AXI4-Lite
-outputs unknown until the strobe in a four-state simulation. The interface
+At power-up the ready and valid outputs are unknown until the second edge of
+their clock in reset: ``smp_ready`` for two ``clk_core`` cycles, ``eq_valid``
+and the AXI4-Lite outputs until two edges of clk_qtr and clk_half after the
+first strobe, since the divided clocks do not run before it, and a neighbour
+must not act on them before then. The interface
 description gives what each reset clears and the first window after it.
 
 The slices that share a line in turns get one ``rst_n`` and one reset

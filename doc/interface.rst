@@ -351,7 +351,10 @@ input, run ratio-1).
 ``rst_n`` is asserted until the release, and ``tph_*`` is ignored while the
 clk_qtr domain is in reset. ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the second
-clk_half edge after ``s_axi_aresetn`` is asserted until the release.
+clk_half edge after ``s_axi_aresetn`` is asserted until the release. At
+power-up these outputs are unknown until then, and the clk_qtr and clk_half
+ones until the second edge of their clock after the first ``div_sync``, since
+the divided clocks do not run before it.
 
 The staged set survives ``rst_n``, and so does a pending apply unless a window
 takes it before the framer enters reset. A window can still open within the
@@ -373,6 +376,6 @@ and clk_qtr against the neighbours and give clk_half one short period while the
 AXI domain runs.
 
 The divider has no reset, so clk_half has no defined phase until the first
-``div_sync``. ``s_axi_aresetn`` may be released before it, but a
-four-state simulation then shows the AXI outputs unknown until the strobe, so
-the reset sequence should pulse ``div_sync`` first.
+``div_sync``. ``s_axi_aresetn`` may be released before it, but the AXI domain
+then leaves reset only after the strobe and four clk_half edges, so the reset
+sequence should pulse ``div_sync`` first.

@@ -198,8 +198,22 @@ module rsmp_reset_tb;
     end
   endfunction
 
-  // The ports that the specification holds low in reset must be known from the first sample on. The
-  // others must be known from settle_cycles after their reset is released.
+  // The ports that the specification holds low in reset fall after the second edge of their own clock, so
+  // they must be known from then on: smp_ready from the second clk_core edge, eq_valid from the second clk_qtr
+  // edge and the AXI outputs from the second clk_half edge after div_sync starts the divider, each with a cycle
+  // to spare. The others must be known from settle_cycles after their reset is released.
+  function integer known_from;
+    input integer which;
+    begin
+      if (which == 0)
+        known_from = 3;
+      else if (which == 1)
+        known_from = sync_cycle + 2 + 2 * 4;
+      else
+        known_from = sync_cycle + 2 + 2 * 2;
+    end
+  endfunction
+
   task check_ports;
     integer release_cycle;
     reg must_know;
@@ -207,7 +221,8 @@ module rsmp_reset_tb;
       for (index = 0; index < PORTS; index = index + 1) begin
         port_value = value_of(index);
         release_cycle = released_at(port_on_axi[index]);
-        must_know = port_low_in_reset[index] || (release_cycle >= 0 && cycle >= release_cycle + settle_cycles);
+        must_know = (port_low_in_reset[index] && cycle >= known_from(index)) ||
+                    (release_cycle >= 0 && cycle >= release_cycle + settle_cycles);
         if (must_know && ^port_value === 1'bx && first_unknown[index] < 0.0) begin
           first_unknown[index] = $realtime;
           $display("reset_tb: unknown %0s at %0.3f ns value %b", port_name[index], $realtime, port_value);
