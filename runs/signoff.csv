@@ -47,20 +47,20 @@ rsmp_leak,bench_latency_cycles,181
 rsmp_leak,bench_load_end_ns,1752
 rsmp_leak,bench_load_start_ns,45
 rsmp_leak,bench_output_rate,1.5
-rsmp_leak,cell_area_um2,17464.1
-rsmp_leak,cell_leakage_power_mw,0.159483
+rsmp_leak,cell_area_um2,17049.5
+rsmp_leak,cell_leakage_power_mw,0.143012
 rsmp_leak,core_area_um2,28441.9
 rsmp_leak,die_area_um2,30254.5
-rsmp_leak,excepted_endpoints,1022
+rsmp_leak,excepted_endpoints,1034
 rsmp_leak,exceptions,18
-rsmp_leak,hold_slack_ns,0.008083
+rsmp_leak,hold_slack_ns,0.00865
 rsmp_leak,input_rate_scaled,1.5
-rsmp_leak,leakage_of_release_1_1,0.910586
+rsmp_leak,leakage_of_release_1_1,0.89799
 rsmp_leak,max_delays_ns,13
 rsmp_leak,output_rate_scaled,2
 rsmp_leak,period_ns,1
-rsmp_leak,power_mw,83.5841
-rsmp_leak,setup_slack_ns,0.009105
-rsmp_leak,synth_cells,114889
-rsmp_leak,timed_endpoints,60346
-rsmp_leak,wire_length_um,504641
+rsmp_leak,power_mw,82.4046
+rsmp_leak,setup_slack_ns,0.011585
+rsmp_leak,synth_cells,115097
+rsmp_leak,timed_endpoints,60436
+rsmp_leak,wire_length_um,496099

@@ -36,7 +36,13 @@
     div_sync = 1'b1;
     at_drive();
     div_sync = 1'b0;
-    at_drive();
+
+    // eq_valid is defined from the second clk_qtr edge after the strobe starts the divided clocks
+    for (int count = 0; count < 2; count++) begin
+      at_drive();
+      while (!qtr_edge(edge_count))
+        at_drive();
+    end
     eq_watch = 1'b1;
     while (rst_low_qtr_edges < RESET_EDGES)
       at_drive();
