@@ -472,6 +472,17 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - 0
      - 1 (sign-off)
      - spare-3.rst
+   * - route-18 (release 1.4: new RTL, one run from synthesis, slew split in the ECO stage, swap)
+     - sign-off, release bars; own scripts and hand-off passed
+     - 115,097
+     - 15,348
+     - 137.70 x 206.55 (die 2:3)
+     - +11.6
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - route-18.rst
    * - ci-6 (CI clone of 1d9be7b, release 1.0)
      - placement
      - 114,892
@@ -647,6 +658,17 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - placement
      - 114,892
      - 15,313
+     - 137.70 x 206.55 (die 2:3)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - ci-8.rst
+   * - ci-18 (CI clone of bc7db2b, release 1.4)
+     - placement
+     - 115,105
+     - 15,348
      - 137.70 x 206.55 (die 2:3)
      - not read
      - not read
