@@ -677,7 +677,7 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - not routed
      - ci-8.rst
 
-Testbench runs are recorded in bench-1 to bench-4; the proof of the ratio
+Testbench runs are recorded in bench-1 to bench-5; the proof of the ratio
 codes from power-up in ratio-1 and ratio-2; the RTL freeze in rtl-freeze; the hand-off views of route-12 in handoff-1 and handoff-2, those of
 release 1.2's database characterized on the netlist in handoff-3, route-12's
 power with the activity behind it in power-2, the design's unit delays and

@@ -34,7 +34,7 @@ from the RTL (run route-18).
   position 1 of a line of two with returns, and `+test=resets` checks that
   the ready and valid outputs change only at their clock's edges with the
   resets asserted mid-cycle. Both fail at commit 9fd9b64, before the RTL
-  change (commit d14f8bd), and pass after, at N = 48 and 36.
+  change (commit d14f8bd), and pass after, at N = 48 and 36 (run bench-5).
 - `make signoff` now runs the flow to GDS with its ECO stage, sign-off's
   parasitics, the threshold-voltage swap of release 1.2 on that database and
   the release run with the own scripts and the hand-off. Synthesis holds the
@@ -95,7 +95,7 @@ slow corner, SS, unless stated), and its own scripts.
 | slew and clock slew | 0.32 ns, 60 ps | met; clock slew 44.3 ps at TT | sign-off run |
 | latency, clk_core cycles | at most 200 | 181 at ratio 4/3 with the gearbox empty, 193 once carries have changed its fill (run latency-1) | sign-off run (bench) |
 | input and output rate at 4/3, scaled by 48/36 | at least 1.5 and 2.0 | 1.5 and 2.0 | sign-off goals |
-| testbench | every run passes on RTL and on the final netlist | 12 of 12 (bench and gatesim); 12 of 12 at N = 36 (`make bench-36`) | sign-off run |
+| testbench | every run passes on RTL and on the final netlist | 12 of 12 (bench and gatesim); 12 of 12 at N = 36 (`make bench-36`, run bench-5) | sign-off run |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off run |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; the three survivors proved unobservable (`make mutant-proofs`, run mutants-2) | sign-off run |
 | RTL comparison of the final netlist | proved | every point proved, 16,011 of 16,011 registers' next states | sign-off run |
@@ -110,10 +110,11 @@ Closed in release 1.4:
   a common reset and with returns at any slot (review finding S1; bench runs
   with the RTL at each position of a line, the model's own test, and the
   accuracy report's shared line of 40 and of 4 model slices, in which no
-  output differs from one slice that takes every block).
+  output differs from one slice that takes every block; runs bench-5 and
+  route-18, `python3 model/accuracy.py`).
 - `smp_ready`, `eq_valid` and the AXI ready and valid outputs change only
   as timed outputs of their clocks when a reset is asserted (review finding
-  S2, `+test=resets`).
+  S2, `+test=resets`, runs bench-5 and route-18).
 - A mutant that copies the descriptor's lead bit in every cycle survived
   the first mutant check on the new RTL; the bench's `position_change`
   scenario kills it, and the three survivors are again the ones that
