@@ -665,6 +665,17 @@ global routing's. Area is the cells' at synthesis, SRAMs included.
      - not read
      - not routed
      - ci-8.rst
+   * - ci-19 (CI clone of 3f09a37, release 1.4 with its records, alone)
+     - placement
+     - 115,105
+     - 15,348
+     - 137.70 x 206.55 (die 2:3)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - ci-8.rst
    * - ci-18 (CI clone of bc7db2b, release 1.4)
      - placement
      - 115,105

@@ -222,8 +222,9 @@ repairing setup, `RSMP_PLACE_REPAIR=0`) and without timing- or
 routability-driven global placement, since it judges constraints, the
 floorplan, the scan chains and legality rather than timing. `.ci/run` calls
 it with 12 threads. From a clean clone with an empty HOME it passed in
-13 minutes 52 seconds on bc7db2b, release 1.4's last code change (run
-ci-18, beside route-18's release run), 10 minutes 50 seconds on 4c5afb5
+11 minutes 21 seconds on 3f09a37, release 1.4 with its records (run
+ci-19, alone), 13 minutes 52 seconds on bc7db2b, release 1.4's last code
+change (run ci-18, beside route-18's release run), 10 minutes 50 seconds on 4c5afb5
 (run ci-15) and 19 minutes 16 seconds on f8bd768 (run ci-17, beside the end
 of run spare-3). What CI runs
 did not change from ci-10 to ci-17, and its time moved from 11 to 19 minutes
